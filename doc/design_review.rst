@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was checked by readers who had no part in writing it, each
+given only the requirements and the plan, and each working concrete
+cases through it. Every fault below was shown with a failing case and
+has been fixed in the specification (*Huia-BSA interface* and
+*Huia-BSA specification*). The last column names the testbench run
+(``+test=NAME``) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A pulse whose samples are missing is dropped after the count
+       and half bit have moved, so later pulses add onto an old half and
+       a header of N = 4 carries seven pulses.
+     - serious
+     - Count, half, first and close advance only when a pulse is
+       delivered. A dropped pulse changes only ``PULSES_DROPPED``.
+     - ``dropped_pulses``
+   * - R2
+     - After one register access both toggles are 1. A reset of one
+       domain then replays the last access, or runs one made of reset
+       values, and an access right after ``hresetn`` is lost with OKAY.
+     - serious
+     - Four-phase handshake, each half reset by its own domain only,
+       held data registers without reset, a core half that waits for
+       ``req`` low after its reset, ERROR while the core is in reset,
+       ``hresetn`` timed as an ``hclk`` input.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+   * - R3
+     - Definition 5 has N = 256 and count 200 at a swap and N = 16 in
+       the new set. The count never equals 15 again, so the average
+       never closes and the sum wraps.
+     - serious
+     - A swap clears every count and counts each abandoned average.
+       Halves are kept. Closed groups still drain.
+     - ``swap``
+   * - R4
+     - Pairing samples with frames by arrival order slips by one for
+       good after a late sample set, and two sets 8 cycles apart
+       overwrite a bank's samples in mid-update.
+     - serious
+     - A sample window of W cycles (at most 120) after each frame's
+       last word, beats outside it dropped and counted, deliveries at
+       least 136 cycles apart, two sample sets per slice.
+     - ``window``
+   * - R5
+     - N = 1 with 32 definitions and the stream held off for ten
+       frames leaves 320 groups waiting, which no fixed list holds.
+     - serious
+     - At most one waiting group per definition at the top. A newer
+       close drops the older group, counts it and sets the overrun flag.
+     - ``drain_hold``
+   * - R6
+     - Drain reads only in idle port A cycles leave about 161 records
+       per frame where N = 5 needs 211.
+     - serious
+     - Drain reads have priority on port A.
+     - ``lossless``
+   * - R7
+     - With one definition at N = 2, its drain reads are sampled on the
+       same edges as the closing pulse's writes, and the memory returns
+       the old words.
+     - serious
+     - Forwarding compares against the result and write registers and
+       two history registers, including the write sampled on the same
+       edge as the read. Drain reads use the same path.
+     - ``forwarding``
+   * - R8
+     - Definition, count, pulse ID and flags need at least 79 bits and
+       do not fit one 64-bit record.
+     - serious
+     - Two header records per group, 34 records at eight channels.
+     - ``workload`` (every header field checked)
+   * - R9
+     - A credit FIFO of four entries on a loop of five or six registers
+       gives 8 records in 9 or 10 cycles, and N = 5 then loses records.
+     - serious
+     - The loop is counted as six registers and the FIFO holds eight
+       entries, one slice's group.
+     - ``lossless`` (no idle cycle inside a group)
+   * - R10
+     - The merger took eight records per slice whatever CHANNELS was.
+     - minor
+     - CHANNELS records per slice, 4 x CHANNELS + 2 per group.
+     - ``workload`` at the chosen CHANNELS
+   * - R11
+     - Metal1, Metal5 and TopMetal2 all run horizontally, so cells in
+       the channels had no supply crossing their rails.
+     - serious
+     - Rows and a TopMetal1 supply pair down each channel.
+     - placement run (unconnected supply fails it), floorplan check
+   * - R12
+     - With 5% derates on unshared paths the skew between a top flop
+       and a slice flop reads 0.77 ns, and delay cells near the entry
+       open skew and hold at the fast corner.
+     - serious
+     - The top's tree is fed from the trunk's end at the centre, sinks
+       within 0.3 ns nominal, balance by matched structure.
+     - flat clock report at both corners, hold-buffer share
+   * - R13
+     - The first outline could not reach 52% utilization at both
+       levels.
+     - serious
+     - Slice width and height and band height are solved together from
+       the first synthesis.
+     - utilization at both levels after global placement
+   * - R14
+     - The memory supply pins span the macro, and the VDD and VDDARRAY
+       bands swap under MX.
+     - minor
+     - Metal5 straps across the full width, one inside the VDDARRAY
+       band in both orientations.
+     - grid and macro checks of the sign-off
+   * - R15
+     - The read path had less margin than stated (1.2 ns, not 1.47).
+     - minor
+     - Figures corrected, no logic between read pins and register.
+     - placed timing at the slow corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``hresetn`` clears the core half of the bridge asynchronously
+       while it writes a definition, so address and write strobe change
+       inside the memory's setup window. ``core_rst_n`` likewise clears
+       the AHB half at any phase of ``hclk``.
+     - serious
+     - Each half is reset only by its own domain. The other domain's
+       reset reaches it only as a withdrawn four-phase signal through a
+       synchronizer. Registers that the other side samples have no
+       reset.
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+   * - S2
+     - Definition writes made after a swap request but before the swap
+       takes effect land in the set that is about to become active, and
+       can split one definition between the sets.
+     - serious
+     - ``STATUS.swap_pending``. While it is set, a ``DEF_SHADOW`` write
+       ends with ERROR and changes nothing.
+     - ``swap``
+   * - S3
+     - After power-up or a core reset the matcher uses random or
+       obsolete definitions, because the enable bit lives in the
+       memory.
+     - serious
+     - ``STATUS.set_valid``, cleared by a core reset and set when a swap
+       takes effect. Nothing matches while it is 0.
+     - ``swap``, ``reset_core``
+   * - S4
+     - If ``core_clk`` stops without a reset, a register access never
+       ends and holds the AHB bus.
+     - serious
+     - A 256-cycle ``hclk`` timeout ends the access with ERROR, sets
+       ``BRIDGE.timed_out`` and answers later accesses with ERROR at
+       once until ``core_clk`` is seen running again.
+     - ``reset_both``

@@ -1,0 +1,399 @@
+Huia-BSA interface
+==================
+
+This document specifies everything that is visible at the ports and
+registers of ``bsa_top`` and at the boundary between ``bsa_top`` and
+``bsa_slice``. It is the reference for the testbench and the reference
+model. Cycle numbers count rising edges of the clock named in each
+section. "Sampled at edge e" means that the value on the pin before
+edge e is the one taken.
+
+The constants used below are:
+
+============  =====  ==============================================
+name          value  meaning
+============  =====  ==============================================
+``SLICES``    4      slice instances
+``CHANNELS``  8      channels per slice (parameter of ``bsa_slice``)
+``DEFS``      32     event definitions
+``WMAX``      120    largest sample window, in ``core_clk`` cycles
+``CREDITS``   8      drain FIFO entries per slice at the top
+``TIMEOUT``   256    ``hclk`` cycles before a register access fails
+============  =====  ==============================================
+
+
+Ports of bsa_top
+----------------
+
+=================  ===  =====  =========  =======================================
+port               dir  width  clock      function
+=================  ===  =====  =========  =======================================
+``core_clk``       in   1             core clock, 136 MHz, recovered link clock
+``core_rst_n``     in   1      async      core domain reset, active low
+``tw_data``        in   16     core_clk   timing word
+``tw_k``           in   2      core_clk   8b/10b control flag per byte (bit 1: high byte)
+``tw_err``         in   1      core_clk   code or disparity error in this word
+``smp_data``       in   128    core_clk   sample beat, eight 16-bit channels
+``smp_valid``      in   1      core_clk   a beat is on ``smp_data``
+``smp_first``      in   1      core_clk   this beat is beat 0 of a pulse
+``drn_data``       out  64     core_clk   drain record
+``drn_valid``      out  1      core_clk   a record is on ``drn_data``
+``drn_last``       out  1      core_clk   last record of a group
+``drn_ready``      in   1      core_clk   the DMA accepts a record
+``hclk``           in   1             AHB-Lite clock, 100 MHz
+``hresetn``        in   1      hclk       AHB-Lite reset, active low
+``hsel``           in   1      hclk       slave select
+``haddr``          in   12     hclk       byte address
+``htrans``         in   2      hclk       transfer type
+``hwrite``         in   1      hclk       write transfer
+``hsize``          in   3      hclk       transfer size
+``hready``         in   1      hclk       previous transfer done on the bus
+``hwdata``         in   32     hclk       write data
+``hrdata``         out  32     hclk       read data
+``hreadyout``      out  1      hclk       this slave's transfer done
+``hresp``          out  1      hclk       ERROR response
+``test_mode``      in   1      static     test mode
+``scan_en``        in   1      static     scan shift enable
+``scan_in``        in   12            scan chain inputs
+``scan_out``       out  12            scan chain outputs
+=================  ===  =====  =========  =======================================
+
+Every output is driven straight from a register, and no path runs from an
+input port to an output port. In functional operation ``test_mode`` and
+``scan_en`` are 0.
+
+
+Timing word stream and frames
+-----------------------------
+
+One timing word arrives on every ``core_clk`` cycle. A frame is 15
+consecutive words:
+
+====  ======================  ==================================================
+word  ``tw_k`` / ``tw_data``  content
+====  ======================  ==================================================
+0     ``11`` / ``BCFB``       start of frame (K28.5, K27.7)
+1-4   ``00`` / data           pulse ID, bits 63:48 first
+5-8   ``00`` / data           timestamp, bits 63:48 first
+9     ``00`` / data           rate markers
+10    ``00`` / data           destination
+11-12 ``00`` / data           modifiers, bits 31:16 first
+13    ``00`` / data           CRC bits 31:16
+14    ``00`` / data           CRC bits 15:0
+====  ======================  ==================================================
+
+The CRC is CRC-32 with polynomial ``04C11DB7``, initial value
+``FFFFFFFF``, no bit reflection and no final inversion (the MPEG-2
+variant; the check value of the ASCII string "123456789" is
+``0376E6E7``). It covers the 192 bits of words 1 to 12 in transmission
+order, bit 15 of word 1 first.
+
+Outside a frame every word other than a start of frame is ignored and
+counted nowhere. A start of frame with ``tw_err`` set is ignored. Inside a
+frame, a word with ``tw_err`` set or with ``tw_k`` other than ``00`` ends
+the frame, which is discarded and counted in ``CODE_ERRORS``. If that word
+is itself a start of frame (``tw_k`` = ``11``, ``BCFB``, ``tw_err`` clear),
+a new frame starts with it. A complete frame whose CRC does not match is
+discarded and counted in ``CRC_ERRORS``. A complete frame whose CRC
+matches is a good frame and is counted in ``FRAMES_GOOD``, and its
+timestamp is copied to ``TIMESTAMP_LO`` and ``TIMESTAMP_HI``.
+
+A good frame is accepted when its word 14 is sampled at least 256 cycles
+after word 14 of the previous accepted frame, or when it is the first
+good frame after reset. A good frame that comes sooner is dropped and
+counted in ``FRAMES_OVERRUN``. An accepted frame starts one pulse.
+
+
+Matching
+--------
+
+Each definition is a 128-bit word:
+
+=========  ================  ==================================================
+bits       field             use
+=========  ================  ==================================================
+31:0       ``mod_value``     modifier value
+63:32      ``mod_mask``      modifier bits that must equal ``mod_value``
+79:64      ``dest_value``    destination value
+95:80      ``dest_mask``     destination bits that must equal ``dest_value``
+111:96     ``rate_mask``     rate markers of which at least one must be set
+119:112    ``length``        averaging length N minus 1 (N = 1 to 256)
+126:120    reserved          stored and read back, not used
+127        ``enable``        definition takes part in matching
+=========  ================  ==================================================
+
+Definition d matches a frame when all of these hold:
+
+* the active set is valid (``STATUS.set_valid``),
+* ``enable`` is 1,
+* ``rate_mask`` is 0, or ``rate & rate_mask`` is not 0,
+* ``(dest ^ dest_value) & dest_mask`` is 0,
+* ``(mod ^ mod_value) & mod_mask`` is 0.
+
+The 32 definitions of a set are held twice, as set 0 and set 1. One set
+is active and is used for matching. The other is the shadow set, which
+the register port writes. ``STATUS.active_set`` tells which is active.
+After reset set 0 is active and ``set_valid`` is 0, so nothing matches
+until software has loaded set 1 and requested a swap. The memories are
+not cleared by reset, so every word of every definition of the shadow
+set must be written before the swap that activates it.
+
+A swap is requested by writing 1 to ``CTRL.swap``. It stays pending
+(``STATUS.swap_pending``) until the first cycle in which no frame is being
+received, no accepted frame is waiting for its pulse to be delivered or
+dropped, and the matcher is idle. In that cycle the active and shadow
+sets change places, ``set_valid`` becomes 1, and every definition's pulse
+count is cleared. Each definition whose count was not 0 is an abandoned
+average and adds 1 to ``AVERAGES_ABANDONED``. Each definition's half bit
+is kept, so its next match opens the half that the abandoned average
+used. Groups that closed before the swap still drain. A second request
+while one is pending has no further effect.
+
+
+Pulses and the sample window
+----------------------------
+
+A pulse's sample window opens after the edge that samples word 14 of its
+accepted frame (edge e0) and spans W cycles, where W is ``WINDOW.cycles``:
+a beat sampled at edges e0 + 1 to e0 + W is inside the window.
+
+A beat is a cycle with ``smp_valid`` set. Inside a window, a beat with
+``smp_first`` set is beat 0, and the beats after it are numbered 1, 2
+and 3. Beat k is forwarded at once to slice k. A beat with ``smp_first``
+set restarts the numbering, and the beats that follow overwrite those
+forwarded before it. A beat outside every window, a beat without
+``smp_first`` before any beat 0 of the window, and a fifth or later beat
+are not forwarded and are counted in ``BEATS_DROPPED``. Channel j of slice
+k (j = 0 to CHANNELS - 1) is ``smp_data[16j+15:16j]`` of beat k. Samples
+are unsigned.
+
+The pulse is delivered to the slices once all four beats have been
+forwarded and matching is done. If the window closes with fewer than
+four beats forwarded, the pulse is dropped, counted in
+``PULSES_DROPPED``, and changes nothing else. Delivered pulses are counted
+in ``PULSES_DELIVERED``.
+
+Each definition d has a pulse count c(d) (0 to N - 1) and a half bit
+h(d), both 0 after reset. When a pulse is delivered, for every d that
+matched it:
+
+* the pulse opens an average (first) when c(d) is 0, so the bank loads
+  the sample rather than adding it,
+* the pulse closes the average (close) when c(d) equals N - 1, where N
+  comes from the definition word read for this frame,
+* c(d) then becomes 0 if the pulse closed the average and c(d) + 1
+  otherwise, and h(d) is inverted if it closed.
+
+For N = 1 a pulse both opens and closes. A closed average is a group: the
+definition, the half in which it was accumulated, N, and the pulse ID of
+the closing pulse. For every channel of every slice the group holds the
+sum of the N samples (24 bits) and the sum of their squares (40 bits).
+
+
+Drain
+-----
+
+The top keeps at most one waiting group per definition. When a
+definition closes again while its older group is still waiting, the
+older group is dropped, counted in ``GROUPS_DROPPED``, and the newer one
+waits in its place. The overrun flag of the definition is then set and
+goes out with its next drained group.
+
+A waiting group is commanded to the slices when no earlier group is
+still being read out of a slice. Waiting groups are commanded in
+round-robin order of definition number, starting after the last
+definition commanded. A group closing in the same cycle in which its
+definition's older group is commanded waits and drops nothing.
+
+Every drained group is sent on the drain stream as 4 x CHANNELS + 2
+records (34 at eight channels), counted in ``GROUPS_DRAINED``:
+
+=======  ===========================================================
+record   content
+=======  ===========================================================
+0        header: bits 4:0 definition, bit 5 half, bits 16:8 N,
+         bit 17 overrun, bits 27:24 CHANNELS, bits 63:32 group
+         sequence number, other bits 0
+1        pulse ID of the closing pulse
+2 ...    one record per channel: bits 23:0 sum, bits 63:24 sum of
+         squares; slice 0 channels 0 to CHANNELS - 1 first, then
+         slices 1, 2 and 3
+=======  ===========================================================
+
+The group sequence number is 0 for the first group drained after reset
+and counts up by one for each group, wrapping at 2^32. The overrun flag
+is set when at least one older group of this definition was dropped
+since the last group of this definition was drained, and is cleared by
+sending it.
+
+The stream follows the valid/ready rules of AXI4-Stream: a record moves
+on an edge at which ``drn_valid`` and ``drn_ready`` are both sampled high,
+``drn_valid`` does not wait for ``drn_ready``, and ``drn_data`` and
+``drn_last`` hold while ``drn_valid`` is high and the record has not
+moved. ``drn_last`` marks the final record of a group. With
+``drn_ready`` held high the records of a group leave on consecutive
+cycles, and groups that are waiting follow one another without a gap.
+
+With ``drn_ready`` held high, 32 definitions closing on one pulse take
+32 x 34 = 1,088 cycles. At the maximum frame rate of one frame every 256
+cycles, every average of N = 5 or more therefore drains without loss
+(5 x 256 = 1,280). Shorter averages, or a stream held off, drop groups,
+and each dropped group is counted.
+
+
+Register port
+-------------
+
+The register port is an AHB-Lite slave on ``hclk``. Only word transfers
+(``hsize`` = 2, ``haddr[1:0]`` = 0) are supported. A transfer is taken when
+``hsel``, ``hready`` and ``htrans[1]`` are sampled high. ``IDLE`` and
+``BUSY`` transfers get a zero-wait OKAY response.
+
+Registers other than ``BRIDGE`` live in the core domain. Each access to
+them is passed to the core domain with a request and acknowledge
+handshake, so it takes wait states (about six ``hclk`` cycles, more for a
+definition access during matching). ERROR responses take the two
+cycles that AHB-Lite defines: ``hreadyout`` low with ``hresp`` high, then
+``hreadyout`` and ``hresp`` high.
+
+=======  ====================  ===  ======  ===============================================
+offset   name                  acc  reset   content
+=======  ====================  ===  ======  ===============================================
+0x000    ``ID``                RO   const   ``4253_4101``
+0x004    ``CONFIG``            RO   const   bits 7:0 CHANNELS, 15:8 SLICES, 23:16 DEFS
+0x008    ``CTRL``              WO   0       bit 0 ``swap``, bit 1 ``clear``; reads 0
+0x00C    ``STATUS``            RO   0       bit 0 ``active_set``, bit 1 ``set_valid``,
+                                            bit 2 ``swap_pending``
+0x010    ``WINDOW``            RW   64      bits 6:0 ``cycles`` (W)
+0x014    ``BRIDGE``            RO   0       bit 0 ``timed_out`` (hclk domain)
+0x020    ``FRAMES_GOOD``       RO   0       counter
+0x024    ``CRC_ERRORS``        RO   0       counter
+0x028    ``CODE_ERRORS``       RO   0       counter
+0x02C    ``FRAMES_OVERRUN``    RO   0       counter
+0x030    ``PULSES_DELIVERED``  RO   0       counter
+0x034    ``PULSES_DROPPED``    RO   0       counter
+0x038    ``BEATS_DROPPED``     RO   0       counter
+0x03C    ``GROUPS_DRAINED``    RO   0       counter
+0x040    ``GROUPS_DROPPED``    RO   0       counter
+0x044    ``AVERAGES_ABANDONED`` RO  0       counter
+0x050    ``TIMESTAMP_LO``      RO   0       timestamp of the last good frame, bits 31:0
+0x054    ``TIMESTAMP_HI``      RO   0       bits 63:32
+0x400    ``DEF_SHADOW``        RW   --      shadow set: definition d, word w at 0x400 + 16d + 4w
+0x600    ``DEF_ACTIVE``        RO   --      active set: definition d, word w at 0x600 + 16d + 4w
+=======  ====================  ===  ======  ===============================================
+
+Word w of a definition holds its bits 32w + 31 to 32w.
+
+Counters are 32 bits wide, wrap, and are cleared by writing 1 to
+``CTRL.clear``. A counter that would count in the cycle of a clear reads 0
+afterwards. Writing a value above 120 to ``WINDOW`` stores 120. A new W
+applies to windows that open after the write.
+
+A definition write waits for a cycle in which the matcher does not read
+its memories, so it can never change a definition in the middle of
+matching. Reads of ``DEF_SHADOW`` and ``DEF_ACTIVE`` wait in the same way.
+A swap request during a frame or during matching waits, as described
+under Matching.
+
+These accesses end with ERROR and change nothing:
+
+* a transfer that is not a word transfer,
+* an offset that the table does not name,
+* a write to a read-only register or to ``DEF_ACTIVE``,
+* a write to ``DEF_SHADOW`` while ``STATUS.swap_pending`` is 1, because the
+  shadow set is about to become active and a write could split a
+  definition between the two sets,
+* any access while the core domain is in reset, or whose handshake meets
+  a core domain reset,
+* any access that is not acknowledged within ``TIMEOUT`` cycles, for
+  example because ``core_clk`` has stopped. ``BRIDGE.timed_out`` is then
+  set, and every later access except a read of ``BRIDGE`` ends with ERROR
+  at once until ``core_clk`` is seen running again with the handshake
+  idle, or ``hresetn`` is asserted.
+
+Reads have no side effects. Two transfers can never meet on one register
+in the core domain, because the bridge carries one access at a time. An
+access that ends with ERROR because it met a core domain reset may or
+may not have taken effect; the reset clears every register that it could
+have changed except a definition word.
+
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through a
+two-stage synchronizer in ``bsa_top`` and in each slice. ``hresetn`` is
+asserted asynchronously and released synchronously to ``hclk``, as
+AHB-Lite defines it. Each reset must be held low for at least 80 ns with
+both clocks running, which is eight ``hclk`` cycles and ten ``core_clk``
+cycles. This covers the two-stage synchronizers and the handshake in
+each direction.
+
+A reset of the core domain alone clears the parser, matcher state, pulse
+counts, halves, waiting groups, counters, slices and drain stream, and
+sets ``set_valid`` to 0. The memories keep their contents. ``drn_valid``
+is low from the assertion of ``core_rst_n`` until a group is drained again.
+While the core domain is in reset, and until the register port has
+seen it leave reset, every access ends with ERROR. The fabric domain
+keeps running.
+
+A reset of the fabric domain alone returns the AHB side of the register
+port to idle with ``hreadyout`` high and ``hresp`` OKAY. An access that it
+cuts short may or may not have taken effect. The core domain keeps
+receiving frames and draining groups. A transfer in the first cycle
+after ``hresetn`` rises is served normally, though it may take more
+wait states while the handshake returns to idle.
+
+
+Scan and test
+-------------
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so
+``core_rst_n`` reaches the core flops directly. With ``scan_en`` at 1 every
+clock gate is open and no memory is enabled. ``scan_in[k]`` and
+``scan_out[k]`` are the two ends of chain k. Chains 0 to 7 run through the
+slices (chains 2s and 2s + 1 in slice s), chains 8 to 10 through the top's
+core flops and chain 11 through the fabric flops.
+
+
+Top and slice boundary
+----------------------
+
+Every signal across the boundary is driven from a register on one side
+and captured by a register on the other.
+
+======================  ===  ===============  ==========================================
+slice port              dir  width            function
+======================  ===  ===============  ==========================================
+``sample_data``         in   16 x CHANNELS    one beat, channel j at bits 16j+15:16j
+``sample_valid``        in   1                this slice's beat is on ``sample_data``
+``pulse_valid``         in   1                a pulse is delivered
+``pulse_match``         in   32               definitions that matched
+``pulse_first``         in   32               matching definitions that open an average
+``pulse_close``         in   32               matching definitions that close an average
+``drain_cmd_valid``     in   1                drain command
+``drain_cmd_def``       in   5                its definition
+``drain_cmd_half``      in   1                its half
+``drain_data``          out  64               one record
+``drain_valid``         out  1                a record is on ``drain_data``
+``drain_last``          out  1                last record of the slice's group
+``drain_credit``        in   1                the top frees one FIFO entry
+======================  ===  ===============  ==========================================
+
+The slice keeps two sample sets. Beats are written into the set in use
+for collection, and the set changes on each ``pulse_valid``, so a dropped
+pulse's beats are overwritten by the next frame's. ``pulse_valid`` always
+comes after the slice's beat of that pulse. Delivered pulses are at
+least 256 - 120 = 136 cycles apart, and the slice queues one pulse whose
+updates cannot start yet.
+
+Each slice keeps its own half bit per definition, inverted on each
+``pulse_close``, so it always agrees with the top's.
+
+A drain command reads the group (definition, half) of every channel into
+the slice's group buffer, once the updates of the pulse in progress have
+passed that definition, and the slice then sends the CHANNELS records in
+channel order. It sends a record only while it holds a credit. It holds
+``CREDITS`` credits after reset, uses one per record, and gets one back for
+each ``drain_credit`` pulse. The top issues a command only when every
+slice has sent ``drain_last`` for the previous one.

@@ -1,0 +1,203 @@
+Huia-BSA specification
+======================
+
+Huia-BSA accumulates beam-synchronous averages of 32 diagnostic channels
+for a timing receiver. Each beam pulse is announced by a CRC-protected
+frame on the 2.72 Gb/s timing link. 32 event definitions are tested
+against each frame, and for every definition that matches, each
+channel's 16-bit sample is added to a 24-bit sum and its square to a
+40-bit sum of squares. When a definition has collected its programmed
+number of pulses N (1 to 256), the sums of all channels are drained to
+the DMA while the next average accumulates in the other half of a double
+buffer. The behaviour at the ports and registers is specified in
+*Huia-BSA interface*. This document gives the structure that implements
+it.
+
+The block is built in IHP SG13G2 as two levels. ``bsa_top`` holds the
+parser, matcher, distributor, drain sequencer, merger and register port
+with two matcher memories. ``bsa_slice`` is a hardened partition placed
+four times (``u_slice0`` to ``u_slice3``), each with eight channels and four
+memories. Samples are unsigned, so 256 pulses of full-scale samples fit
+exactly in the 24-bit sum and the 40-bit sum of squares.
+
+
+Clocks and resets
+-----------------
+
+=============  =========  ==========  ===================================
+clock          period     source      domain
+=============  =========  ==========  ===================================
+``core_clk``   7.353 ns   link CDR    everything but the AHB side
+``hclk``       10.0 ns    fabric      AHB side of the register port
+=============  =========  ==========  ===================================
+
+The clocks are asynchronous. Setup uncertainty is 0.22 ns and hold
+uncertainty 0.05 ns on ``core_clk``, 0.30 ns on ``hclk``. In the ``shift``
+mode both clocks run at 40 ns with ``test_mode`` and ``scan_en`` at 1.
+
+The only signals that cross between the clocks are the register
+handshake (``req`` into the core domain, ``ack`` back), the core domain's
+ready flag and heartbeat, and the data words that the handshake
+qualifies. Each crossing signal goes through a two-stage synchronizer
+(``bsa_sync``). The request address, write data and direction are held
+stable from before ``req`` rises until ``ack`` has been seen, and the read
+data and error flag are held stable from before ``ack`` rises until
+``req`` falls, so they are sampled without a synchronizer.
+
+The handshake is four-phase: ``req`` rises, ``ack`` rises, ``req`` falls,
+``ack`` falls. A reset of one side alone only withdraws that side's
+signal, which the other side treats as the normal end of a phase, so
+neither side ever sees a request that was not made. Each half is reset
+only by its own domain's reset. The address, data and direction
+registers on the AHB side and the read data registers on the core side
+have no reset, so a reset never changes them while the other side may
+sample them. The core half takes a new request only after it has seen
+``req`` low since its own reset, so a request that was pending across a
+core reset is never carried out late. The AHB side ends such an access
+with ERROR when it sees the core's ready flag fall, and the minimum
+reset length makes sure that it does.
+
+The heartbeat is a core-domain flop that toggles every eight
+``core_clk`` cycles. The AHB side uses it only to leave the timed-out
+state once ``core_clk`` runs again.
+
+
+Parser
+------
+
+The timing word, its control flags and error flag are registered at the
+pins. The parser counts words from the start of frame, shifts the
+payload into a 192-bit frame register, and updates the CRC 16 bits at a
+time, so the CRC of word k is complete one cycle after word k. Word 13
+and 14 are compared with the finished CRC in the cycle after word 14.
+An accepted frame hands pulse ID, rate markers, destination and
+modifiers to the matcher and opens the sample window.
+
+
+Matcher
+-------
+
+The two ``RM_IHPSG13_1P_64x64_c2_bm_bist`` memories (``u_def_lo`` for bits
+63:0, ``u_def_hi`` for bits 127:64) are read together at address
+{set, definition}. Matching reads the 32 definitions of the active set
+on 32 consecutive cycles. The read data is registered beside the
+memory pins, the match terms are computed in the next cycle, and the
+match, first and close bits of definition d are known four cycles after
+its read was issued. Matching therefore ends about 36 cycles after the
+frame's last word. Register accesses to the definitions use the memories
+in any other cycle, with the bit masks selecting one 32-bit word.
+
+
+Distributor and pulse bookkeeping
+---------------------------------
+
+``smp_data``, ``smp_valid`` and ``smp_first`` are registered at the north
+pins. The window logic decides in the next cycle whether the beat is
+forwarded, and loads one 128-bit register that drives ``sample_data`` of
+all four slices, with one ``sample_valid`` strobe per slice. The
+distributor holds each definition's 8-bit pulse count and half bit. When
+both the matcher and the fourth beat are done, it sends ``pulse_valid``
+with the match, first and close vectors, updates counts and halves, and
+moves each closing definition's group into its waiting entry (half, N,
+pulse ID and overrun flag).
+
+
+Bank pipeline
+-------------
+
+Each slice has two banks of CHANNELS / 2 channels. A bank has two
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` memories at the same address
+{half, definition, channel}: memory A holds the 24-bit sum in bits 23:0
+and bits 39:32 of the sum of squares in bits 31:24, memory B bits 31:0
+of the sum of squares. Port A only reads and port B only writes.
+
+For one pulse a bank updates, for every matching definition in
+ascending order, its channels in ascending order, one update per cycle.
+An update whose read port A samples at edge R runs through these stages:
+
+=====  ============================================================
+edge   stage
+=====  ============================================================
+R      port A samples the address; the square of the sample is
+       being formed in a two-stage squarer
+R + 1  read data register beside the pins captures ``A_DOUT``
+R + 2  result register captures the sum: the sample and its square
+       alone when the pulse opens the average, otherwise added to the
+       forwarded or read word
+R + 3  write register beside the pins captures address and data
+R + 4  port B samples the write
+=====  ============================================================
+
+Read and write-back of a word are therefore four cycles apart. In the
+cycle between R + 1 and R + 2, the word read at R is older than every
+write that port B had not sampled before edge R: the writes of the
+updates read at R - 1 (now in the result register), R - 2 (in the write
+register), R - 3 (sampled at R + 1) and R - 4 (sampled at R, the same
+edge as the read, which the memory does not order). The bank keeps the
+last two writes in two history registers, compares the address of the
+read with all four, and takes the youngest match in place of the read
+data.
+
+A drain read uses port A in the same way, with priority over updates,
+and passes through the same read register and forwarding multiplexer.
+Its result goes to the group buffer rather than to port B. A drain
+command waits until the update sequence of the pulse in progress has
+issued every update of definitions up to its own, so the forwarding
+covers every write of the closing pulse still in flight. A group is
+CHANNELS / 2 reads per bank, and with 32 definitions matching a pulse's
+updates end within about 150 cycles.
+
+
+Drain and merger
+----------------
+
+The drain sequencer picks waiting groups in round-robin order and sends
+the command (definition, half) to all four slices once every slice has
+sent ``drain_last`` for the previous one. It keeps the header fields of
+up to two commanded groups for the merger. Each slice streams its
+CHANNELS records into its own 8-entry FIFO at the top under credits.
+
+The credit loop is six registers long: the FIFO read, ``drain_credit``
+out of the top, its capture in the slice, the slice's record register,
+the top's input register and the FIFO write. Six entries would sustain
+one record per cycle from one slice. Eight entries, one group of a
+slice at eight channels, let all four slices empty their group buffers
+at once, so the next command is issued while the merger is still
+sending the current group, and groups follow one another without a gap.
+
+The merger sends the two header records, then the FIFOs of slices 0 to 3
+in turn, through a two-entry output buffer that registers ``drn_ready``
+at the pin and keeps ``drn_data``, ``drn_valid`` and ``drn_last`` on
+registers.
+
+
+Memories
+--------
+
+======================  ================================  =====  ================================
+instance                macro                             count  use
+======================  ================================  =====  ================================
+matcher definitions     RM_IHPSG13_1P_64x64_c2_bm_bist    2      low and high half of each word
+bank sums               RM_IHPSG13_2P_256x32_c2_bm_bist   16     memory A and B of eight banks
+======================  ================================  =====  ================================
+
+Each macro sits behind a wrapper that ties the BIST inputs to 0 and
+``A_DLY`` and ``B_DLY`` to 1, and gates the memory enables with ``scan_en``,
+so nothing is read or written during shift.
+
+At the slow corner the read path has 7.353 ns less 5.34 ns clock to
+output (at 0.19 ns clock slew) derated by 5% (5.61 ns), less 0.22 ns
+uncertainty and about 0.3 ns scan-flop setup, so about 1.2 ns remains.
+Read data therefore goes into a register beside the pins with no logic
+between.
+
+
+Test
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1``, with chains by domain that never
+cross a level: chains 0 to 7 in the slices (two each, passed between top
+and slice ports), 8 to 10 through the top's core flops and 11 through the
+fabric flops. No chain ends on a synchronizer's first stage. Clock gates
+are ``sg13g2_slgcp_1`` behind ``bsa_clock_gate``, whose test enable is
+``scan_en``. ``test_mode`` bypasses the reset synchronizers.
