@@ -251,8 +251,9 @@ The register port is an AHB-Lite slave on ``hclk``. Only word transfers
 
 Registers other than ``BRIDGE`` live in the core domain. Each access to
 them is passed to the core domain with a request and acknowledge
-handshake, so it takes wait states (about six ``hclk`` cycles, more for a
-definition access during matching). ERROR responses take the two
+handshake, so it takes wait states (seven ``hclk`` cycles for a lone
+access, nine back to back, more for a definition access during
+matching). ERROR responses take the two
 cycles that AHB-Lite defines: ``hreadyout`` low with ``hresp`` high, then
 ``hreadyout`` and ``hresp`` high.
 
@@ -302,7 +303,10 @@ These accesses end with ERROR and change nothing:
 * a write to a read-only register or to ``DEF_ACTIVE``,
 * a write to ``DEF_SHADOW`` while ``STATUS.swap_pending`` is 1, because the
   shadow set is about to become active and a write could split a
-  definition between the two sets,
+  definition between the two sets.
+
+These accesses end with ERROR as well:
+
 * any access while the core domain is in reset, or whose handshake meets
   a core domain reset,
 * any access that is not acknowledged within ``TIMEOUT`` cycles, for
@@ -314,8 +318,10 @@ These accesses end with ERROR and change nothing:
 Reads have no side effects. Two transfers can never meet on one register
 in the core domain, because the bridge carries one access at a time. An
 access that ends with ERROR because it met a core domain reset may or
-may not have taken effect; the reset clears every register that it could
-have changed except a definition word.
+may not have taken effect, and the reset clears every register that it
+could have changed except a definition word. A write that timed out may
+still take effect when ``core_clk`` runs again, if the core domain had
+already taken it.
 
 
 Resets

@@ -166,9 +166,10 @@ at once, so the next command is issued while the merger is still
 sending the current group, and groups follow one another without a gap.
 
 The merger sends the two header records, then the FIFOs of slices 0 to 3
-in turn, through a two-entry output buffer that registers ``drn_ready``
-at the pin and keeps ``drn_data``, ``drn_valid`` and ``drn_last`` on
-registers.
+in turn, through a two-entry skid buffer. ``drn_ready`` steers only the
+output and skid registers, and everything upstream stalls on a register,
+so the pin sees no long path and ``drn_data``, ``drn_valid`` and
+``drn_last`` come straight from registers.
 
 
 Memories
