@@ -159,11 +159,13 @@ a beat sampled at edges e0 + 1 to e0 + W is inside the window.
 
 A beat is a cycle with ``smp_valid`` set. Inside a window, a beat with
 ``smp_first`` set is beat 0, and the beats after it are numbered 1, 2
-and 3. Beat k is forwarded at once to slice k. A beat with ``smp_first``
-set restarts the numbering, and the beats that follow overwrite those
-forwarded before it. A beat outside every window, a beat without
-``smp_first`` before any beat 0 of the window, and a fifth or later beat
-are not forwarded and are counted in ``BEATS_DROPPED``. Channel j of slice
+and 3. Beat k is forwarded at once to slice k. While fewer than four
+beats have been forwarded, a beat with ``smp_first`` set restarts the
+numbering, and the beats that follow overwrite those forwarded before
+it. A beat outside every window, a beat without ``smp_first`` before any
+beat 0 of the window, and every beat after the fourth forwarded beat of
+the window (with or without ``smp_first``) are not forwarded and are
+counted in ``BEATS_DROPPED``. Channel j of slice
 k (j = 0 to CHANNELS - 1) is ``smp_data[16j+15:16j]`` of beat k. Samples
 are unsigned.
 
@@ -287,8 +289,9 @@ Word w of a definition holds its bits 32w + 31 to 32w.
 
 Counters are 32 bits wide, wrap, and are cleared by writing 1 to
 ``CTRL.clear``. A counter that would count in the cycle of a clear reads 0
-afterwards. Writing a value above 120 to ``WINDOW`` stores 120. A new W
-applies to windows that open after the write.
+afterwards. ``GROUPS_DRAINED`` counts a group when its last record leaves
+on the drain stream. A write to ``WINDOW`` whose 32-bit value is above 120
+stores 120. A new W applies to windows that open after the write.
 
 A definition write waits for a cycle in which the matcher does not read
 its memories, so it can never change a definition in the middle of
@@ -397,9 +400,11 @@ Each slice keeps its own half bit per definition, inverted on each
 ``pulse_close``, so it always agrees with the top's.
 
 A drain command reads the group (definition, half) of every channel into
-the slice's group buffer, once the updates of the pulse in progress have
-passed that definition, and the slice then sends the CHANNELS records in
-channel order. It sends a record only while it holds a credit. It holds
+the slice's group buffer and the slice then sends the CHANNELS records in
+channel order. If a pulse that is being updated or waits in the slice's
+queue closes the same definition, the reads start only once that pulse
+has issued every update of the definition. Otherwise they start at once,
+because the pulses that follow a close write the other half. It sends a record only while it holds a credit. It holds
 ``CREDITS`` credits after reset, uses one per record, and gets one back for
 each ``drain_credit`` pulse. The top issues a command only when every
 slice has sent ``drain_last`` for the previous one.

@@ -138,14 +138,31 @@ last two writes in two history registers, compares the address of the
 read with all four, and takes the youngest match in place of the read
 data.
 
+Within one pulse every word is updated once, and a drain reads a word
+only after the closing pulse has issued its update, so two accesses to
+one word are at least CHANNELS / 2 cycles apart. At six to eight channels
+only the two history registers therefore find a match. The result and
+write register sources are kept so that the bank stays correct for any
+order of accesses, and are marked as unreachable in the coverage
+settings.
+
 A drain read uses port A in the same way, with priority over updates,
 and passes through the same read register and forwarding multiplexer.
 Its result goes to the group buffer rather than to port B. A drain
-command waits until the update sequence of the pulse in progress has
-issued every update of definitions up to its own, so the forwarding
-covers every write of the closing pulse still in flight. A group is
+command for definition d waits only while a pulse in progress or in the
+queue closes d and has not yet issued every update of d, so the
+forwarding covers every write of the closing pulse still in flight. A
+wait on any other pulse would stall the drain for up to 130 cycles a
+frame, and N = 5 would then drop groups. A group is
 CHANNELS / 2 reads per bank, and with 32 definitions matching a pulse's
 updates end within about 150 cycles.
+
+The two sample sets rely on the spacing of pulses. The acceptance rule
+puts accepted frames at least 256 cycles apart, so delivered pulses are
+at least 256 - 120 + 36 = 172 cycles apart, and the beats of pulse p + 2
+arrive at least 344 cycles after pulse p was delivered. Pulse p's
+updates, even after waiting behind pulse p - 1 in the queue, end well
+before that, so a set is never overwritten while it is read.
 
 
 Drain and merger
