@@ -1,0 +1,37 @@
+include = "signoff/bsa_slice.limits.toml"
+design = "designs/bsa_slice.json"
+
+[files]
+synth = "build/bsa_slice/synth.v"
+odb = "build/bsa_slice/final.odb"
+gds = "build/bsa_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsa_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsa_slice_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis"
+
+# reset: core_rst_n goes only to the slice's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer so that scan controls every reset"
