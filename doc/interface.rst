@@ -204,7 +204,7 @@ goes out with its next drained group.
 A waiting group is commanded to the slices when no earlier group is
 still being read out of a slice. Waiting groups are commanded in
 round-robin order of definition number, starting after the last
-definition commanded. A group closing in the same cycle in which its
+definition commanded, and with definition 0 first after reset. A group closing in the same cycle in which its
 definition's older group is commanded waits and drops nothing.
 
 Every drained group is sent on the drain stream as 4 x CHANNELS + 2
@@ -234,7 +234,9 @@ on an edge at which ``drn_valid`` and ``drn_ready`` are both sampled high,
 ``drn_last`` hold while ``drn_valid`` is high and the record has not
 moved. ``drn_last`` marks the final record of a group. With
 ``drn_ready`` held high the records of a group leave on consecutive
-cycles, and groups that are waiting follow one another without a gap.
+cycles, and waiting groups follow one another without a gap once the
+pulse that closed them has finished its updates in the slices. A group
+whose definition the slices are still updating waits for that.
 
 With ``drn_ready`` held high, 32 definitions closing on one pulse take
 32 x 34 = 1,088 cycles. At the maximum frame rate of one frame every 256
@@ -290,8 +292,10 @@ Word w of a definition holds its bits 32w + 31 to 32w.
 Counters are 32 bits wide, wrap, and are cleared by writing 1 to
 ``CTRL.clear``. A counter that would count in the cycle of a clear reads 0
 afterwards. ``GROUPS_DRAINED`` counts a group when its last record leaves
-on the drain stream. A write to ``WINDOW`` whose 32-bit value is above 120
-stores 120. A new W applies to windows that open after the write.
+on the drain stream. ``CTRL.clear`` leaves ``TIMESTAMP_LO`` and
+``TIMESTAMP_HI`` as they are. A write to ``WINDOW`` whose 32-bit value is
+above 120 stores 120. A new W applies to windows that open after the
+write.
 
 A definition write waits for a cycle in which the matcher does not read
 its memories, so it can never change a definition in the middle of
@@ -312,11 +316,12 @@ These accesses end with ERROR as well:
 
 * any access while the core domain is in reset, or whose handshake meets
   a core domain reset,
-* any access that is not acknowledged within ``TIMEOUT`` cycles, for
-  example because ``core_clk`` has stopped. ``BRIDGE.timed_out`` is then
+* any access that has waited ``TIMEOUT`` cycles without an acknowledge,
+  for example because ``core_clk`` has stopped. ``BRIDGE.timed_out`` is then
   set, and every later access except a read of ``BRIDGE`` ends with ERROR
   at once until ``core_clk`` is seen running again with the handshake
-  idle, or ``hresetn`` is asserted.
+  idle, or ``hresetn`` is asserted. ``BRIDGE.timed_out`` reads 0 again once
+  that state is left.
 
 Reads have no side effects. Two transfers can never meet on one register
 in the core domain, because the bridge carries one access at a time. An

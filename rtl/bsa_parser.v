@@ -160,9 +160,11 @@ module bsa_parser (
         end
     end
 
+    // the gate stays open in reset, so that the register reads 0 after a
+    // reset that began with its clock stopped
     bsa_clock_gate u_timestamp_gate (
         .clk(clk),
-        .enable(good_q),
+        .enable(good_q | ~rst_n),
         .scan_en(scan_en),
         .gclk(timestamp_clock)
     );
