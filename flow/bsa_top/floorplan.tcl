@@ -1,0 +1,85 @@
+set start build/bsa_top/synth.v
+source flow/setup.tcl
+
+# outline 3:2; two slice columns with 40 um channels west of and between
+# them, and the band of top logic between the slice rows
+set row 3.78
+set site 0.48
+set slice [[ord::get_db] findMaster bsa_slice]
+set slice_width [ord::dbu_to_microns [$slice getWidth]]
+set slice_height [ord::dbu_to_microns [$slice getHeight]]
+set channel [expr {83 * $site}]
+set margin_x [expr {10 * $site}]
+set margin_y $row
+set width [expr {2 * $margin_x + 2 * $channel + 2 * $slice_width}]
+set core_height [expr {round(($width / 1.5 - 2 * $margin_y) / $row) * $row}]
+set height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+
+# tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# signals up to TopMetal1, TopMetal2 carries power only
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# slices: every pin edge faces the band and every pin cluster the die centre
+set slices {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $slice} {
+        lappend slices [$inst getName]
+    }
+}
+set west [expr {$margin_x + $channel}]
+set east [expr {$west + $slice_width + $channel}]
+set south $margin_y
+set north [expr {$height - $margin_y - $slice_height}]
+foreach name [lsort $slices] location [list "$west $north" "$east $north" "$west $south" "$east $south"] \
+        orientation {R0 MY MX R180} {
+    place_macro -macro_name $name -location $location -orientation $orientation
+}
+
+# matcher memories centre-west in the band, stacked pins to pins across a
+# ten-row strip for their read registers
+set memory [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
+set memory_width [ord::dbu_to_microns [$memory getWidth]]
+set memory_height [ord::dbu_to_microns [$memory getHeight]]
+set strip [expr {10 * $row}]
+set band_middle [expr {round(($south + $slice_height + $north) / 2 / $row) * $row}]
+set memory_x [expr {round(($width / 2 - 120.0 - $memory_width) / $site) * $site}]
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $memory} {
+        lappend memories [$inst getName]
+    }
+}
+lassign [lsort $memories] lower upper
+place_macro -macro_name $lower -location [list $memory_x [expr {$band_middle - $strip / 2 - $memory_height}]] -orientation MX
+place_macro -macro_name $upper -location [list $memory_x [expr {$band_middle + $strip / 2}]] -orientation R0
+
+# rows stop one row and ten sites short of every slice and memory
+cut_rows -halo_width_x [expr {10 * $site}] -halo_width_y $row
+
+# pins by interface: timing words and clock at the southwest corner, sample
+# bus north and ahb and test south in the mouths of the centre channels,
+# drain east at the band
+set centre_left [expr {$west + $slice_width}]
+set centre_right $east
+set_io_pin_constraint -region "left:$margin_y-[expr {$margin_y + 8.0}]" -pin_names {core_clk core_rst_n}
+set_io_pin_constraint -region "left:[expr {$margin_y + 8.0}]-[expr {$margin_y + 40.0}]" -pin_names [get_ports {tw_*}]
+set_io_pin_constraint -region "top:$centre_left-$centre_right" -pin_names [get_ports {smp_*}]
+set_io_pin_constraint -region "right:[expr {$south + $slice_height}]-$north" -pin_names [get_ports {drn_*}]
+set_io_pin_constraint -region "bottom:$centre_left-$centre_right" -pin_names [get_ports {h* test_mode scan_*}]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+# tie cells next to their loads
+repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+report_design_area
+write_db $out/floorplan.odb
