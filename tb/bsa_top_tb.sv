@@ -25,6 +25,7 @@ interface bsa_top_pins;
   logic hreadyout;
   logic hresp;
   logic [11:0] scan_out;
+  logic test_mode = 0;
   event apply;
 endinterface
 
@@ -67,6 +68,7 @@ class bsa_bench;
 
   // inputs set by the tasks and copied to the pins by the module
   typedef struct packed {
+    bit test_mode;
     bit core_rst_n;
     bit hresetn;
     bit hsel;
@@ -1251,6 +1253,20 @@ class bsa_bench;
     pulses(6, 0);
     wait_quiet(4000);
     check_counters();
+
+    // test_mode bypasses the reset synchronizers, and the block still works
+    // in it with scan_en low
+    drive.test_mode = 1'b1;
+    apply();
+    core_reset(RESET_LENGTH);
+    wait_port(40);
+    check_counters();
+    swap_sets();
+    pulses(6, 0);
+    wait_quiet(4000);
+    check_counters();
+    drive.test_mode = 1'b0;
+    apply();
   endtask
 
   task automatic run_reset_fabric();
@@ -1601,7 +1617,7 @@ module bsa_top_tb;
     .hrdata(pins.hrdata),
     .hreadyout(pins.hreadyout),
     .hresp(pins.hresp),
-    .test_mode(1'b0),
+    .test_mode(pins.test_mode),
     .scan_en(1'b0),
     .scan_in(12'd0),
     .scan_out(pins.scan_out)
@@ -1624,6 +1640,7 @@ module bsa_top_tb;
   // every input is written here, because a write through a virtual interface
   // does not always wake the design's combinational logic in this simulator
   always @(pins.apply) begin
+    pins.test_mode = bench.drive.test_mode;
     pins.core_rst_n = bench.drive.core_rst_n;
     pins.hresetn = bench.drive.hresetn;
     pins.hsel = bench.drive.hsel;
