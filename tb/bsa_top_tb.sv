@@ -1067,6 +1067,18 @@ class bsa_bench;
     swap_sets();
     traffic_hold = 0;
     pulses(8, 1);
+
+    // sparse sets whose highest matching definition is low, so the update
+    // sequence ends after a short scan
+    for (int pick = 0; pick < 3; pick++) begin
+      quiet_link();
+      for (int d = 0; d < DEFS; d++)
+        definition_plan[d] = make_definition((d == 2) || (d == pick % 2) || (pick == 2 && d == 3), 2, 0, 0, 0, 0, 0, 0);
+      load_definitions();
+      swap_sets();
+      traffic_hold = 0;
+      pulses(4, 1);
+    end
     wait_quiet(4000);
     check_counters();
   endtask
