@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at the slow
+corner (1.08 V, 125 C) with 5% OCV and the stated uncertainty; before a
+clock tree exists, clocks are ideal. Hold, overflow and DRC are given once
+the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - both
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 178,927 / 472,414
+     - ``first_synthesis.rst``
+   * - place-1
+     - bsa_top
+     - placement
+     - -0.98
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``placement.rst``
+   * - place-2
+     - bsa_slice
+     - placement
+     - -0.185
+     - -2.108
+     - --
+     - --
+     - --
+     - 225,212
+     - ``placement.rst``
+   * - place-2
+     - bsa_top
+     - placement
+     - -0.394
+     - -17.687
+     - --
+     - --
+     - --
+     - 604,701
+     - ``placement.rst``
+   * - bench-n5
+     - both
+     - RTL bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``drain_wait.rst``
