@@ -28,7 +28,7 @@ the stage that measures them has run.
      - --
      - --
      - 178,927 / 472,414
-     - ``first_synthesis.rst``
+     - First synthesis and the slice size
    * - place-1
      - bsa_top
      - placement
@@ -38,7 +38,7 @@ the stage that measures them has run.
      - --
      - --
      - --
-     - ``placement.rst``
+     - Placement at both levels
    * - place-2
      - bsa_slice
      - placement
@@ -48,7 +48,7 @@ the stage that measures them has run.
      - --
      - --
      - 225,212
-     - ``placement.rst``
+     - Placement at both levels
    * - place-2
      - bsa_top
      - placement
@@ -58,7 +58,7 @@ the stage that measures them has run.
      - --
      - --
      - 604,701
-     - ``placement.rst``
+     - Placement at both levels
    * - bench-n5
      - both
      - RTL bench
@@ -68,4 +68,4 @@ the stage that measures them has run.
      - --
      - --
      - --
-     - ``drain_wait.rst``
+     - Drain wait and lossless N = 5

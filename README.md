@@ -12,10 +12,10 @@ slice (`bsa_slice`: eight channels, four SRAMs) placed four times.
 
 <img src="runs/bsa_top_place.png" width="560" alt="bsa_top after placement">
 
-The specification is in `doc/interface.rst` (ports, registers, behaviour)
-and `doc/specification.rst` (structure, pipelines, clocks). The floorplan,
-clocking and power plan is in `doc/floorplan.rst`, the verification plan in
-`doc/verification.rst`, and the design review in `doc/design_review.rst`.
+The documents are in `doc/`: the specification (*Huia-BSA interface* for
+ports, registers and behaviour, *Huia-BSA specification* for structure,
+pipelines and clocks), *Huia-BSA floorplan, clocking and power*, *Huia-BSA
+verification* and the *Design review*.
 
 ## Status
 
