@@ -32,6 +32,7 @@
       "rtl/bsa_crc32.v",
       "rtl/bsa_parser.v",
       "rtl/bsa_matcher.v",
+      "rtl/bsa_count_ones.v",
       "rtl/bsa_distributor.v",
       "rtl/bsa_drain_sequencer.v",
       "rtl/bsa_drain_fifo.v",

@@ -43,10 +43,6 @@ module bsa_drain_sequencer #(
     reg  [5:0]           dropped_count_q;
     reg                  group_drained_q;
     reg  [ENTRY-1:0]     selected;
-    wire [31:0]          pair_sum;
-    wire [23:0]          quad_sum;
-    wire [15:0]          octet_sum;
-    wire [9:0]           sixteen_sum;
     wire [5:0]           drop_total;
     wire [DEFS*ENTRY-1:0] entries;
     wire                 header_clock;
@@ -184,23 +180,10 @@ module bsa_drain_sequencer #(
     end
 
     // dropped groups
-    genvar position;
-    generate
-        for (position = 0; position < 16; position = position + 1) begin : pair_block
-            assign pair_sum[2*position +: 2] = {1'b0, drop_q[2*position]} + {1'b0, drop_q[2*position+1]};
-        end
-        for (position = 0; position < 8; position = position + 1) begin : quad_block
-            assign quad_sum[3*position +: 3] = {1'b0, pair_sum[4*position +: 2]} + {1'b0, pair_sum[4*position+2 +: 2]};
-        end
-        for (position = 0; position < 4; position = position + 1) begin : octet_block
-            assign octet_sum[4*position +: 4] = {1'b0, quad_sum[6*position +: 3]} + {1'b0, quad_sum[6*position+3 +: 3]};
-        end
-        for (position = 0; position < 2; position = position + 1) begin : sixteen_block
-            assign sixteen_sum[5*position +: 5] = {1'b0, octet_sum[8*position +: 4]} + {1'b0, octet_sum[8*position+4 +: 4]};
-        end
-    endgenerate
-
-    assign drop_total = {1'b0, sixteen_sum[4:0]} + {1'b0, sixteen_sum[9:5]};
+    bsa_count_ones u_drop_count (
+        .bits(drop_q),
+        .total(drop_total)
+    );
 
     // a group counts as drained when its last record moves
     always @(posedge clk or negedge rst_n) begin
