@@ -115,3 +115,21 @@ check-floorplan-bad: build/bsa_slice/place.odb
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+# continuous integration: function at both levels, the slice placed, the
+# constraints held to their limits, and the floorplan and reset checks
+CI_OUT := build/ci
+
+ci:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/bsa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_top
+	signoff run signoff/bsa_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_slice
+	$(MAKE) bsa_slice-place bsa_top-synth
+	signoff run signoff/bsa_slice.toml --early build/bsa_slice/place.odb
+	signoff run signoff/bsa_top.toml --early build/bsa_top/synth.v
+	LEVEL=bsa_slice openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUT)/check_floorplan.log 2>&1 \
+		|| (grep -E "FAIL|miss" $(CI_OUT)/check_floorplan.log; exit 1)
+	$(MAKE) check-floorplan-bad
+	$(MAKE) check-reset-x check-reset-x-bad
+	@echo "ci: 9 passed, 0 failed"
+
+include mk/checks.mk

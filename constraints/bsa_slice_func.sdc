@@ -3,6 +3,11 @@ create_clock -name core_clk -period 7.353 [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# test_mode and scan_en are static in functional operation and held low,
+# which leaves the reset bypass and the shift paths to the shift mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -8,6 +8,11 @@ create_clock -name hclk -period 10.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.30 [get_clocks hclk]
 set_clock_uncertainty -hold 0.30 [get_clocks hclk]
 
+# test_mode and scan_en are static in functional operation and held low,
+# which leaves the reset bypass and the shift paths to the shift mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
