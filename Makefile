@@ -1,24 +1,32 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-THREADS := 6
+THREADS := 8
 export THREADS
 export TMPDIR := /tmp
 
 LEVELS := bsa_slice bsa_top
 TIME := /usr/bin/time -f "%e s, %M kB"
-PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	$(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-	$(abspath build/bsa_slice/views/bsa_slice.lef)
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
-.PHONY: all synth place check-floorplan check-floorplan-bad clean FORCE \
-	$(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place,$(level)-$(stage))) bsa_slice-views
+# physical views of a level's cells and macros, and their streams
+lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach memory,$(MEMORIES),$(SRAM)/lef/$(memory).lef) \
+	$(if $(filter bsa_top,$(1)),$(abspath build/bsa_slice/views/bsa_slice.lef))
+streams = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(SRAM)/gds/$(memory).gds) \
+	$(if $(filter bsa_top,$(1)),build/bsa_slice/final.gds)
+
+.PHONY: all synth place cts route eco final check-floorplan check-floorplan-bad clean FORCE \
+	$(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place cts route eco final,$(level)-$(stage))) bsa_slice-views
 FORCE:
 
-all: place
+all: final
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-place)
+cts: $(foreach level,$(LEVELS),$(level)-cts)
+route: $(foreach level,$(LEVELS),$(level)-route)
+eco: $(foreach level,$(LEVELS),$(level)-eco)
+final: $(foreach level,$(LEVELS),$(level)-final)
 
 # a level's sources are those of its design file, else all of rtl/
 rtl = $(if $(wildcard designs/$(1).json),$(shell jq -r '.files[]' designs/$(1).json),$(wildcard rtl/*.v))
@@ -59,7 +67,7 @@ build/$(1)/synth.v: build/$(1)/synth.hash
 	@grep -E "Chip area|cells$$$$" build/$(1)/reports/synth_area.txt | tail -2
 
 build/$(1)/floorplan.hash: build/$(1)/synth.hash $(2) FORCE
-	$$(call stamp,$$@,build/$(1)/synth.hash $(2) flow/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc)
+	$$(call stamp,$$@,build/$(1)/synth.hash $(2) flow/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc)
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.hash build/$(1)/synth.v $(3)
 	$$(call openroad,$(1),flow/$(1)/floorplan.tcl,floorplan)
@@ -85,19 +93,62 @@ build/$(1)/place.odb: build/$(1)/place.hash build/$(1)/pdn.odb
 	@grep -E "^(wns|tns)" build/$(1)/reports/place_timing.txt
 
 build/$(1)/place.png: build/$(1)/place.odb flow/image.py
-	klayout -zz -r flow/image.py -rd source=build/$(1)/place.def -rd target=$$@ -rd lefs="$$(IMAGE_LEFS)"
+	klayout -zz -r flow/image.py -rd source=build/$(1)/place.def -rd target=$$@ -rd lefs="$$(call lefs,$(1))"
+
+$(1)-cts: build/$(1)/cts.odb
+$(1)-route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/eco.odb
+$(1)-final: build/$(1)/final.gds build/$(1)/final.png
+
+build/$(1)/cts.hash: build/$(1)/place.hash FORCE
+	$$(call stamp,$$@,build/$(1)/place.hash flow/setup.tcl flow/cts.tcl $(wildcard flow/$(1)/trunk.tcl))
+
+build/$(1)/cts.odb: build/$(1)/cts.hash build/$(1)/place.odb
+	$$(call openroad,$(1),flow/cts.tcl,cts)
+	@grep -E "^(wns|tns|worst)" build/$(1)/reports/cts_timing.txt
+
+build/$(1)/route.hash: build/$(1)/cts.hash FORCE
+	$$(call stamp,$$@,build/$(1)/cts.hash flow/setup.tcl flow/route.tcl)
+
+build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/cts.odb
+	$$(call openroad,$(1),flow/route.tcl,route)
+	@grep -A10 "Final congestion report" build/$(1)/logs/route.log > build/$(1)/reports/congestion.txt
+	@tail -1 build/$(1)/reports/congestion.txt
+
+build/$(1)/eco.hash: build/$(1)/route.hash FORCE
+	$$(call stamp,$$@,build/$(1)/route.hash flow/setup.tcl flow/eco.tcl)
+
+build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
+	$$(call openroad,$(1),flow/eco.tcl,eco)
+	@cat build/$(1)/reports/eco.txt
+
+build/$(1)/final.hash: build/$(1)/eco.hash FORCE
+	$$(call stamp,$$@,build/$(1)/eco.hash flow/setup.tcl flow/final.tcl)
+
+build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/eco.odb
+	$$(call openroad,$(1),flow/final.tcl,final)
+	@grep -E "^(wns|tns|slow|fast)" build/$(1)/reports/final_timing.txt
+
+build/$(1)/final.gds: build/$(1)/final.odb flow/stream.py $(3)
+	$$(TIME) -o build/$(1)/logs/stream.time klayout -zz -r flow/stream.py -rd design=$(1) -rd source=build/$(1)/final.def \
+		-rd target=$$@ -rd lefs="$$(call lefs,$(1))" -rd streams="$$(call streams,$(1))" > build/$(1)/logs/stream.log 2>&1 \
+		|| (tail -20 build/$(1)/logs/stream.log; exit 1)
+	@echo "$(1) stream: $$$$(cat build/$(1)/logs/stream.time)"
+
+build/$(1)/final.png: build/$(1)/final.odb flow/image.py
+	klayout -zz -r flow/image.py -rd source=build/$(1)/final.def -rd target=$$@ -rd lefs="$$(call lefs,$(1))"
 endef
 
 $(eval $(call level,bsa_slice))
-$(eval $(call level,bsa_top,build/bsa_slice/views.hash,build/bsa_slice/views/bsa_slice.lef))
+$(eval $(call level,bsa_top,build/bsa_slice/views.hash,build/bsa_slice/views/bsa_slice.lef build/bsa_slice/final.gds))
 
 # slice abstract for the top: LEF once, Liberty one corner per session
 bsa_slice-views: build/bsa_slice/views/bsa_slice.lef
 
-build/bsa_slice/views.hash: build/bsa_slice/place.hash FORCE
-	$(call stamp,$@,build/bsa_slice/place.hash flow/setup.tcl flow/views.tcl)
+build/bsa_slice/views.hash: build/bsa_slice/final.hash FORCE
+	$(call stamp,$@,build/bsa_slice/final.hash flow/setup.tcl flow/views.tcl)
 
-build/bsa_slice/views/bsa_slice.lef: build/bsa_slice/views.hash build/bsa_slice/place.odb
+build/bsa_slice/views/bsa_slice.lef: build/bsa_slice/views.hash build/bsa_slice/final.odb
 	$(call openroad,bsa_slice,flow/views.tcl,views_slow,CORNER=slow)
 	$(call openroad,bsa_slice,flow/views.tcl,views_typ,CORNER=typ)
 	$(call openroad,bsa_slice,flow/views.tcl,views_fast,CORNER=fast)
@@ -115,6 +166,7 @@ check-floorplan-bad: build/bsa_slice/place.odb
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
 # continuous integration: function at both levels, the slice placed, the
 # constraints held to their limits, and the floorplan and reset checks
 CI_OUT := build/ci

@@ -31,9 +31,9 @@ Sizing
 
 Utilization is the standard-cell area over the core area less the area of
 the macros and slices, measured after global placement with scan flops, tie
-cells, port buffers and clock gates in place. It is 52% at both levels.
-Repair after global placement adds about three points, to 55.0% in the slice
-and 55.1% at the top.
+cells, port buffers and clock gates in place. The outline was solved for 52%
+at both levels from the first placement. With the banks synthesized apart
+and the tie cells shared, the slice is at 52.5% and the top at 50.3%.
 
 The sizes follow from four conditions, solved together from the cell areas
 of the first placement:
@@ -57,19 +57,30 @@ logic.
    ==============================  ==============  ==============
    figure                          bsa_slice       bsa_top
    ==============================  ==============  ==============
-   cells after synthesis           9,613           20,010
-   standard-cell area, synthesis   178,927 um2     472,414 um2
-   cell area after placement       225,212 um2     604,701 um2
+   cells after synthesis           10,307          20,054
+   standard-cell area, synthesis   186,034 um2     472,461 um2
+   cell area after placement       226,992 um2     586,057 um2
    macro area in the core          385,067 um2     3,434,503 um2
    core area                       817,541 um2     4,600,208 um2
-   utilization                     52.1%           51.9%
+   utilization                     52.5%           50.3%
    ==============================  ==============  ==============
 
 The placed cell area includes the scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2
-against 49.0 um2 for the plain flop), 1,025 tie cells in each slice for the
-unused test inputs of the memories, and a buffer on every port. The macro
-area of the top counts the four slices (833,391 um2 each) and the two
-matcher memories (50,489 um2 each).
+against 49.0 um2 for the plain flop), the tie cells and a buffer on every
+port. The macro area of the top counts the four slices (833,391 um2 each)
+and the two matcher memories (50,489 um2 each).
+
+The two banks of a slice run in lockstep, so a flat synthesis merges their
+equal registers, and bank 0 then drives the addresses of bank 1's memories
+across a memory. Each bank is therefore synthesized as a module of its own
+and flattened after mapping, which costs 694 cells.
+
+Tie cells are shared. The unused test inputs of a memory (1,024 pins in a
+slice) take one tie cell for each run of up to eight neighbouring pins
+within 40 um, which is the Liberty fanout limit, and the 167 tie cells left
+sit on the memory edges. At the top, the reset pins of flops without a
+reset share a tie cell between up to eight bits of one register, which
+leaves 382 tie cells of 2,957.
 
 
 Slice floorplan
@@ -156,21 +167,96 @@ Routing layers
 --------------
 
 The slice routes signals on Metal2 to Metal5, with Metal1 for cell pins
-only. Its power grid uses Metal5 over the memories and TopMetal1, and the
-slice abstract blocks Metal1 to TopMetal1 over its whole core. The top
+only. Its power grid uses Metal5 over the memories and TopMetal1. The slice
+abstract carries the slice's own shapes as obstructions, so that the top
+can route over a slice where the slice leaves room. The top
 routes signals on Metal2 to TopMetal1. TopMetal2 carries power only.
+
+Global routing reserves part of each layer for detailed routing, as shown
+below. Every net between a bank and the logic east of the memory column
+passes the mouth of its bank strip, where only the 45.47 um of the strip
+carries horizontal wires, because the memories' edge bands have no routing
+capacity. About 190 nets cross there in each bank. With the top's reserves
+the slice overflowed by 4,235 (first netlist) and 3,060 (banks kept apart)
+at the strip mouths, and only unreserved Metal3 to Metal5 brought that to
+zero. A taller strip would solve this, but it would make the slice taller
+and, through the 3:2 outline, take the band's height away from the top.
+
+At the top, the sample bus (130 nets) runs down the north centre channel,
+which is 39.84 um wide and holds about 114 vertical tracks with the usual
+reserves. Nets that cross the band also pass over the matcher memories,
+and nets between the south pins and the west edge run in the 3.78 um margin
+under the south slices. The top's vertical layers above Metal2 are
+therefore kept whole, and the top may route over the slices.
+
+.. table:: Global routing reserves
+
+   ==========  =============  ==============
+   layer       bsa_slice      bsa_top
+   ==========  =============  ==============
+   Metal2      0.65           0.3
+   Metal3      0              0.3
+   Metal4      0              0
+   Metal5      0              0
+   TopMetal1                  0
+   ==========  =============  ==============
+
+Every net that crosses a slice edge at the top gets an ``sg13g2_antennanp``
+beside the slice pin and beside each gate that the slice drives, because the
+slice abstract carries no antenna data.
 
 
 Clocking
 --------
 
 ``core_clk`` enters at the southwest corner. Its trunk runs up the west
-channel to the band and along the band to the die centre, where all four
-slice clock pins are, and the top's own tree is fed from the end of the
-trunk. ``hclk`` enters on the south edge and has a small tree at the south
-of the band, beside the register port. Every port budget counts from the
-mean clock arrival at the registers (``at_mean_arrival`` in the
-constraints), so the budgets hold before and after the tree is built.
+channel to the band, east along the band below the matcher memories and
+north to the die centre, where all four slice clock pins are. The trunk is
+a chain of ``sg13g2_buf_16`` every 250 um, placed by the tree script from
+the positions of the clock pin, the slices and the memories. At the end of
+the trunk, one ``sg13g2_buf_8`` near each pair of slice pins feeds the two
+slices north or south of the band, both at the same distance from the hub,
+and a third feeds the root of the top's own tree. ``hclk`` enters on the
+south edge and has a small tree of its own beside the register port. Every
+port budget counts from the mean clock arrival at the registers
+(``at_mean_arrival`` in the constraints), so the budgets hold before and
+after the tree is built.
+
+The tree builder gets the top's tap net, the output of every clock gate
+and ``hclk``, so that it leaves the trunk as built. Leaves take eight sinks
+at most, the Liberty fanout limit, and a gated subtree that comes out with
+a wider level is split under buffers of its own driver's type. The slice's
+tree is built from its clock pin with the same limits.
+
+The memories' clock pins are taken off the clock net before the tree is
+built, so that the builder puts them on no macro tree of their own. Each
+then gets a buffer beside its pin, fed from the nearest net one level above
+the leaf buffers that has room and no clock gate upstream, so a memory is
+clocked with its registers.
+
+The top balances its own registers against the slices' by buffers of one
+type at the hub, added on whichever side is early until the two means are
+within half a buffer. The slices' registers sit the slice's own insertion
+delay behind their pins, and that delay is read from the slice's slow
+timing view, so the top balances against the routed slice.
+
+.. table:: Clock tree, slow corner
+
+   ==================================  ==================================
+   figure                              value
+   ==================================  ==================================
+   slice insertion, pin to sinks       1.42 to 1.71 ns, mean 1.59 ns
+   slice sinks spread                  0.29 ns (0.13 ns fast)
+   slice sinks                         2,442, memories included
+   top trunk                           9 buffers over 2,182 um
+   top registers, mean (placement)     3.23 ns
+   slice registers, mean (placement)   3.19 ns, after 2 buffers a branch
+   ==================================  ==================================
+
+Insertion delays are the mean of the early and late arrival with the 5%
+derates. The slice figures come from extracted parasitics, the top figures
+from placement estimates after the tree, with the slice's registers taken as
+its pin arrival plus the slice view's clock tree path.
 
 
 Port budgets
@@ -269,12 +355,14 @@ declares.
    =======  ====================  ==========  ===============================
    chains   level                 clock       flops
    =======  ====================  ==========  ===============================
-   0, 1     each slice            core_clk    1,186 and 1,185
+   0, 1     each slice            core_clk    1,217 and 1,217
    0 to 7   top ports             core_clk    passed straight to slice 0 to 3
    8 to 10  top                   core_clk    2,399, 2,399 and 2,398
    11       top                   hclk        114
    =======  ====================  ==========  ===============================
 
-No chain ends on the first stage of a synchronizer. ``scan_en`` and
-``test_mode`` stay free in the ``func`` constraints, so the flow times and
-repairs the shift paths as well.
+No chain ends on the first stage of a synchronizer. The ``func``
+constraints hold ``scan_en`` and ``test_mode`` at 0 by case analysis. The
+flow reads its own constraints, which source ``func`` and free both again
+with an input delay of 0 ns, as static signals, so that placement, the tree
+and hold repair see the shift paths and the reset bypass as well.

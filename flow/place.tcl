@@ -34,6 +34,15 @@ close $report
 # repair buffers crowd the channel mouths beside the top's pins, so the
 # legalizer may move a cell further than its default reach
 repair_design
+
+# a second electrical repair at the top keeps every slew within 0.75 ns,
+# since a weak gate on a long wire there costs up to a nanosecond that
+# timing repair does not win back; run from the start with that limit, the
+# repair stalls, and in the slice the extra buffers overflow the bank strips
+if {$level eq "bsa_top"} {
+    set_max_transition 0.75 [current_design]
+    repair_design
+}
 detailed_placement -max_displacement {2000 400}
 repair_timing -setup
 detailed_placement -max_displacement {2000 400}

@@ -24,8 +24,17 @@ set frontend [list -D SYNTHESIS --top $level]
 if {$level eq "bsa_top"} {
     lappend frontend --blackboxed-module bsa_slice
 }
+# the two banks of a slice run in lockstep, so flat synthesis would merge
+# their equal registers and one bank would drive the other's memories across
+# the memory column; each bank stays a module until mapping is done
+if {$level eq "bsa_slice"} {
+    lappend frontend --keep-hierarchy
+}
 read_slang {*}$frontend {*}$::env(RTL)
 hierarchy -check -top $level
+if {$level eq "bsa_slice"} {
+    setattr -mod -set keep_hierarchy 1 bsa_bank*
+}
 
 # generic synthesis with fast adders; its own quick abc pass is skipped,
 # since it maps the adders for area before the delay-driven pass below
@@ -47,6 +56,11 @@ abc -D 7353 -liberty $cells {*}$dont_use -constr $out/abc.constr \
     -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
 setundef -zero
+if {$level eq "bsa_slice"} {
+    setattr -mod -unset keep_hierarchy bsa_bank*
+    flatten
+    opt_clean -purge
+}
 if {$level eq "bsa_top"} {
     # the slice is built with its default channels, so its instances carry no parameter
     setparam -unset CHANNELS t:bsa_slice

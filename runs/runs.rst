@@ -69,3 +69,33 @@ the stage that measures them has run.
      - --
      - --
      - Drain wait and lossless N = 5
+   * - slice-route-1
+     - bsa_slice
+     - global route
+     - --
+     - --
+     - --
+     - 4,235
+     - --
+     - --
+     - Slice clock tree, routing and first sign-off
+   * - slice-final
+     - bsa_slice
+     - GDS, full sign-off
+     - -0.511
+     - -4.301
+     - +0.021
+     - 0
+     - 0
+     - 263,137
+     - Slice clock tree, routing and first sign-off
+   * - top-route-1
+     - bsa_top
+     - global route
+     - --
+     - --
+     - --
+     - 3,392
+     - --
+     - 586,057
+     - Top routing

@@ -70,6 +70,7 @@ foreach pin $pins {
 # tie cells next to their loads
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
+share_tie_cells
 
 report_design_area
 write_db $out/floorplan.odb

@@ -80,6 +80,47 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance
 # tie cells next to their loads
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
+share_tie_cells
+
+# the top's flops without a reset tie their reset pin high, one tie cell
+# each; bits of one register share a tie cell, eight at most, and global
+# placement then puts it among them
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+        continue
+    }
+    set output [$inst findITerm L_HI]
+    set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || [[[$load getInst] getMaster] isBlock]} {
+        continue
+    }
+    set name [[$load getInst] getName]
+    set bit 0
+    regexp {\\?\[([0-9]+)\\?\][^\[]*$} $name -> bit
+    dict lappend registers "[regsub {\\?\[[0-9]+\\?\]([^\[]*)$} $name {\1}] [[$load getMTerm] getName]" [list $bit $inst $load]
+}
+set removed 0
+dict for {register bits} $registers {
+    set count 8
+    foreach entry [lsort -integer -index 0 $bits] {
+        lassign $entry bit inst load
+        if {$count == 8} {
+            set net [$load getNet]
+            set count 1
+            continue
+        }
+        set old [$load getNet]
+        $load disconnect
+        $load connect $net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        incr count
+        incr removed
+    }
+}
+puts "register reset ties: removed $removed tie cells"
 
 report_design_area
 write_db $out/floorplan.odb

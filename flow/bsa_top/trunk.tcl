@@ -1,0 +1,153 @@
+# core clock trunk: from the pin at the southwest corner up the west channel,
+# east along the band below the matcher memories, then north to the die
+# centre, where all four slice clock pins are
+set trunk_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set spacing 250.0
+
+proc clock_buffer {master name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    return $output
+}
+
+# landmarks, found from the slices, the memories and the clock pin
+set slices {}
+set slice_pins {}
+set memory_bottom ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "bsa_slice"} {
+        lappend slices $inst
+        lappend slice_pins [$inst findITerm core_clk]
+    } elseif {[string match RM_IHPSG13_1P_* $master]} {
+        set bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+        if {$memory_bottom eq "" || $bottom < $memory_bottom} {
+            set memory_bottom $bottom
+        }
+    }
+}
+set west_edge [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set slice_west [tcl::mathfunc::min {*}[lmap inst $slices {ord::dbu_to_microns [[$inst getBBox] xMin]}]]
+set middle [ord::dbu_to_microns [expr {[[$block getDieArea] yMax] / 2}]]
+set band_bottom 0.0
+set band_top 1e9
+foreach inst $slices {
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] < $middle} {
+        set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
+    } else {
+        set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}]
+    }
+}
+set centre_x [expr {[tcl::mathop::+ {*}[lmap iterm $slice_pins {ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]}]] / 4.0}]
+set centre_y [expr {($band_bottom + $band_top) / 2.0}]
+set channel_x [expr {($west_edge + $slice_west) / 2.0}]
+set run_y [expr {($band_bottom + $memory_bottom) / 2.0}]
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set pin_y [ord::dbu_to_microns [[[lindex [$clock_port getBPins] 0] getBBox] yMin]]
+
+# buffers every 250 um along the route; the top's own registers and clock
+# gates move to the net that the top's tree is built under
+set route [list $channel_x $pin_y $channel_x $run_y $centre_x $run_y $centre_x $centre_y]
+set loads [lsearch -all -inline -not [$port_net getITerms] [$port_net getFirstOutput]]
+set net $port_net
+set travelled 0.0
+set index 0
+set next_at 20.0
+set previous_x $channel_x
+set previous_y $pin_y
+foreach {x y} [lrange $route 2 end] {
+    set length [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+    while {$next_at <= $travelled + $length} {
+        set fraction [expr {($next_at - $travelled) / $length}]
+        set net [clock_buffer $trunk_buffer clock_trunk_[incr index] \
+            [expr {$previous_x + $fraction * ($x - $previous_x)}] [expr {$previous_y + $fraction * ($y - $previous_y)}] $net]
+        set next_at [expr {$next_at + $spacing}]
+    }
+    set travelled [expr {$travelled + $length}]
+    set previous_x $x
+    set previous_y $y
+}
+set hub $net
+puts "clock trunk: $index buffers over [format %.0f $travelled] um, ending at [format {%.1f %.1f} $centre_x $centre_y]"
+
+# slice branches: one buffer near each pair of slice pins, both at the same
+# distance from the hub
+foreach {side pin_y} [list south $band_bottom north $band_top] {
+    set offset [expr {$side eq "south" ? 12.0 : -12.0}]
+    set branch [clock_buffer $branch_buffer clock_slices_$side $centre_x [expr {$pin_y + $offset}] $hub]
+    foreach iterm $slice_pins {
+        if {abs([ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]] - $pin_y) < 5.0} {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+}
+
+# the top's own tree hangs under a root buffer at the hub
+set top_tap [clock_buffer $branch_buffer clock_top_root $centre_x $centre_y $hub]
+foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] ne "bsa_slice"} {
+        $iterm disconnect
+        $iterm connect $top_tap
+    }
+}
+
+# the tree builder gets the tap net, the clock gates' outputs and hclk, so
+# that it leaves the trunk as built; it splits the names at spaces, so they
+# go as one string
+set tree_nets [list [$top_tap getName] [[[$block findBTerm hclk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -distance_between_buffers 100 {*}$tree_options
+
+# balance: the slices' registers sit their own insertion delay (from the
+# slice's timing view) behind their pins, and buffers go on the shorter side,
+# at the hub, until the two means are within half a buffer
+set view [open build/bsa_slice/views/bsa_slice_slow.lib]
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view] -> slice_insertion
+close $view
+set ::clock_tree_built 1
+proc clock_means {} {
+    global slice_pins slice_insertion
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set top [expr {[dict get $means slow] * 1e9}]
+    set slice 0.0
+    foreach iterm $slice_pins {
+        set pin [sta::find_pin [[$iterm getInst] getName]/core_clk]
+        set slice [expr {$slice + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow] * 1e9 / 4.0}]
+    }
+    return [list $top [expr {$slice + $slice_insertion}]]
+}
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 12} {incr round} {
+    lassign [clock_means] top_mean slice_mean
+    puts [format "clock balance %d: top registers %.3f ns, slice registers %.3f ns" $round $top_mean $slice_mean]
+    if {abs($top_mean - $slice_mean) < 0.06} {
+        break
+    }
+    if {$top_mean < $slice_mean} {
+        insert_buffer -net [$top_tap getName] -buffer_cell sg13g2_buf_8 -location [list $centre_x $centre_y] -buffer_name clock_top_delay$round
+    } else {
+        foreach side {south north} {
+            set branch [$block findInst clock_slices_$side]
+            set location [lmap value [$branch getLocation] {ord::dbu_to_microns $value}]
+            insert_buffer -net [[[$branch findITerm X] getNet] getName] -buffer_cell sg13g2_buf_8 \
+                -location $location -buffer_name clock_slices_${side}_delay$round
+        }
+    }
+}

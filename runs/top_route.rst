@@ -1,0 +1,58 @@
+Top routing
+===========
+
+The top was placed with the final scripts and its clock trees built,
+then judged at global route. Detailed routing was never started, because
+the global route did not reach zero overflow.
+
+Placement and clock tree
+------------------------
+
+Placement first missed the slow corner by 0.805 ns on long, weakly driven
+nets. A second electrical repair with a 0.75 ns slew limit added 981
+buffers on 800 nets and resized 561 cells, and setup with ideal clocks
+then met (WNS 0.000 ns, 50.3% utilization after global placement). Bits of
+one register now share a tie cell, eight at most, which took the top from
+2,957 tie cells to 382.
+
+The ``core_clk`` trunk is nine ``sg13g2_buf_16`` over 2,182 um, from the
+southwest corner up the west channel and along the band to the centre.
+Two buffers on each slice branch balance the slices against the top's own
+tree. From the placement estimate, top registers see 3.23 ns on average
+and slice registers 3.19 ns. Hold met at +0.050 ns with 404 hold buffers.
+
+Global route
+------------
+
+.. table:: Global route overflow
+
+   ==========================================  ========
+   run                                         overflow
+   ==========================================  ========
+   reserves 0.65 / 0.5 / 0.15, slice blocks    stopped
+   all its layers                              in its
+                                               extra
+                                               iterations
+   reserves 0.3 / 0.3 / 0, slice blocks all    3,392
+   its layers
+   reserves 0.3 / 0.3 / 0, slice abstract      130
+   with its own shapes
+   ==========================================  ========
+
+With the slice abstract blocking every layer over its core, the 130-bit
+sample bus had only the 39.84 um north centre channel, and the horizontal
+wires along the 3.78 um margin under the south slices had no room either.
+The slice abstract now carries the slice's own shapes, so the top can
+route over the slices where they leave tracks free, and the overflow fell
+to 130. What is left is vertical, over the matcher memories (x 600 to
+1200 um, y 600 to 1000 um). The memories' span overlaps the west slices'
+pin columns (x 1023 to 1319 um), so every net from a pin on the south
+side of the band to one on the north side crosses them.
+
+The fix is to move the matcher memories about 300 um further west, so
+that they end before the slice pin columns, and to judge the top again at
+global route. It has not been run.
+
+Not run at the top: detailed routing, the ECO, extracted timing at either
+corner, GDS, the sign-off command beyond its function and early checks,
+flat timing across both levels and the flat clock report.
