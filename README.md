@@ -19,30 +19,34 @@ verification* and the *Design review*.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow from
-synthesis to placement are complete at full size at both levels. Clock
-trees, routing, GDS and the full sign-off run are the open work. Figures
-below come from commit `14ca655` (flow) and `2aa5769` (bench, coverage,
-mutants); `runs/` holds the record of each run.
+The design is **not signed off**. The RTL, the testbench, the reference
+model and the project's own checks are complete. The slice is routed to
+GDS, and the sign-off command passes 26 of its checks and fails two
+(setup slack and electrical limits, listed in `signoff/pending`). The top
+is placed with its clock trees built, but its global route still
+overflows over the matcher memories, so it has no GDS yet and the flat
+checks across both levels have not run. The flow figures come from the
+commit that adds this README text; `runs/` holds the record of each run
+and `runs/signoff.csv` the sign-off figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, RTL |
-| pulses lost in the workload | 0 | 0 | bench `workload`, RTL |
-| slice cells (synthesis) | estimate 16,000, at most 48,000 | 9,613 | `make synth` |
-| top cells without slices (synthesis) | estimate 14,000, at most 42,000 | 20,010 | `make synth` |
-| utilization after global placement, slice | 52% | 52.1% | `make place` |
-| utilization after global placement, top | 52% | 51.9% | `make place` |
-| setup WNS at placement, slow corner, slice | no worse than -0.37 ns | -0.185 ns | `make place` |
-| setup WNS at placement, slow corner, top | no worse than -0.37 ns | -0.394 ns | `make place` |
-| core-clock insertion delay, flat | at most 5.1 ns | not built yet | |
-| core-clock skew, both levels | at most 0.6 ns | not built yet | |
-| hold buffers | under 10% of cell area | not built yet | |
-| static IR drop per rail | 1.5% slice, 1.5% top | not run yet | |
-| line and branch coverage | 90% | passed | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | top passed | `signoff --only mutants` |
-
-Open items are listed in `signoff/pending` with their figures.
+| frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, RTL and slice netlists |
+| pulses lost in the workload | 0 | 0 | bench `workload` |
+| slice cells (synthesis) | estimate 16,000, at most 48,000 | 10,303 | sign-off `size` |
+| top cells without slices (synthesis) | estimate 14,000, at most 42,000 | 19,962 | sign-off `size` |
+| utilization after global placement, slice | 52% | 52.5% | `make place` |
+| utilization after global placement, top | 52% | 50.3% | `make place` |
+| slice setup WNS, slow corner, routed | 0 | -0.511 ns (21 endpoints) | sign-off, slice |
+| slice hold WNS, both corners, routed | 0 | +0.021 ns | sign-off, slice |
+| top setup WNS at placement, slow corner | no worse than -0.37 ns | 0.000 ns (ideal clocks) | `make place` |
+| core-clock insertion delay, flat | at most 5.1 ns | slice alone 1.42 to 1.71 ns; flat not measured | slice clock report |
+| core-clock skew, both levels | at most 0.6 ns | slice alone 0.30 ns; flat not measured | sign-off, slice |
+| hold buffers | under 10% of cell area | slice 2.4% | `make check-hold-buffers` |
+| static IR drop per rail | 1.5% slice, 1.5% top | slice 0.12%; top not run | sign-off, slice |
+| slice DRC, LVS, antenna, routing | clean | clean | sign-off, slice |
+| line and branch coverage | 90% | passed at both levels | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | passed at both levels | sign-off `mutants` |
 
 ## Running
 
