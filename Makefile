@@ -131,8 +131,9 @@ build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/eco.odb
 
 build/$(1)/final.gds: build/$(1)/final.odb flow/stream.py $(3)
 	$$(TIME) -o build/$(1)/logs/stream.time klayout -zz -r flow/stream.py -rd design=$(1) -rd source=build/$(1)/final.def \
-		-rd target=$$@ -rd lefs="$$(call lefs,$(1))" -rd streams="$$(call streams,$(1))" > build/$(1)/logs/stream.log 2>&1 \
+		-rd target=build/$(1)/final.tmp.gds -rd lefs="$$(call lefs,$(1))" -rd streams="$$(call streams,$(1))" > build/$(1)/logs/stream.log 2>&1 \
 		|| (tail -20 build/$(1)/logs/stream.log; exit 1)
+	mv build/$(1)/final.tmp.gds $$@
 	@echo "$(1) stream: $$$$(cat build/$(1)/logs/stream.time)"
 
 build/$(1)/final.png: build/$(1)/final.odb flow/image.py

@@ -141,9 +141,12 @@ south slices carry chains 4 to 7.
 
 The two ``RM_IHPSG13_1P_64x64_c2_bm_bist`` memories of the matcher sit
 west of the centre in the middle of the band, stacked pins to pins across a
-strip of ten rows. Their east edge is 120 um west of the die centre, which
-leaves the centre to the distributor and the register port. The parser
-takes the west end of the band and the merger the east end.
+strip of ten rows. Their east edge is 420 um west of the die centre, so
+they end about 120 um short of the pin columns of the west slices (x 1023
+to 1319 um). Every north-south net between those pins then runs beside the
+memories rather than over them. The centre stays with the distributor and
+the register port, the parser takes the west end of the band and the
+merger the east end.
 
 .. table:: Top pins
 
@@ -184,10 +187,12 @@ and, through the 3:2 outline, take the band's height away from the top.
 
 At the top, the sample bus (130 nets) runs down the north centre channel,
 which is 39.84 um wide and holds about 114 vertical tracks with the usual
-reserves. Nets that cross the band also pass over the matcher memories,
-and nets between the south pins and the west edge run in the 3.78 um margin
-under the south slices. The top's vertical layers above Metal2 are
-therefore kept whole, and the top may route over the slices.
+reserves, and nets between the south pins and the west edge run in the
+3.78 um margin under the south slices. The top's vertical layers above
+Metal2 are therefore kept whole, and the top may route over the slices.
+With the matcher memories 120 um west of the centre, the nets between the
+north and south slice pins crossed the memories, and global routing
+overflowed by 130 there (x 600 to 1200 um, all vertical).
 
 .. table:: Global routing reserves
 
@@ -204,6 +209,13 @@ therefore kept whole, and the top may route over the slices.
 Every net that crosses a slice edge at the top gets an ``sg13g2_antennanp``
 beside the slice pin and beside each gate that the slice drives, because the
 slice abstract carries no antenna data.
+
+The routed design is extracted once with the kit's OpenRCX rules. The slow
+corner is timed with 1.12 times the extracted capacitance and the fast
+corner with 0.88 times, which are the maximum and minimum RC of sign-off,
+and the ECO, the final reports and the slice's timing views use the same
+values. With the nominal extraction at both corners, the routed slice read
+-0.051 ns of setup slack where sign-off read -0.511 ns.
 
 
 Clocking
@@ -245,12 +257,12 @@ timing view, so the top balances against the routed slice.
    ==================================  ==================================
    figure                              value
    ==================================  ==================================
-   slice insertion, pin to sinks       1.42 to 1.71 ns, mean 1.59 ns
-   slice sinks spread                  0.29 ns (0.13 ns fast)
+   slice insertion, pin to sinks       1.44 to 1.76 ns, mean 1.63 ns
+   slice sinks spread                  0.32 ns (0.13 ns fast)
    slice sinks                         2,442, memories included
    top trunk                           9 buffers over 2,182 um
-   top registers, mean (placement)     3.23 ns
-   slice registers, mean (placement)   3.19 ns, after 2 buffers a branch
+   top registers, mean (placement)     3.16 ns
+   slice registers, mean (placement)   3.14 ns, after 1 buffer a branch
    ==================================  ==================================
 
 Insertion delays are the mean of the early and late arrival with the 5%

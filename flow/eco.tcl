@@ -9,12 +9,7 @@ file mkdir $out/reports
 # extracted parasitics of the routed design for all others
 routing_resources
 global_route -congestion_iterations 50
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/route.spef
-foreach corner $corners {
-    read_spef -corner $corner $out/route.spef
-}
+extract_corners $out/route
 
 set report $out/reports/eco.txt
 set worst_setup [worst_slack -max]
@@ -41,8 +36,101 @@ if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $electrical == 0 && $antennas =
 # nets that the repair leaves alone, so no wire of the first run is kept
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+
+# pins by the names that reports print, bus bits and escaped instances alike
+proc find_pin {name} {
+    foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+        set pins [get_pins -quiet $pattern]
+        if {[llength $pins] == 1} {
+            return $pins
+        }
+    }
+    error "no pin $name"
+}
+
+# fanout above the Liberty limit of 8 that repair_design leaves: antenna
+# diodes on the net are removed, since the antenna rounds below place their
+# own on the shorter nets, and loads beyond eight are split in groups of
+# eight under buffers of their own
+set count 0
+with_output_to_variable limits {
+    report_check_types -max_fanout -violators
+}
+foreach {line driver} [regexp -all -inline -line {^(\S+)\s+8\s+\d+\s+-\d+ \(VIOLATED\)} $limits] {
+    set net [get_nets -of_objects [find_pin $driver]]
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    set loads [lsort -command {apply {{a b} {
+        expr {[lindex [[sta::sta_to_db_pin $a] getAvgXY] 1] - [lindex [[sta::sta_to_db_pin $b] getAvgXY] 1]}
+    }}} [get_pins -of_objects $net -filter "direction == input"]]
+    if {[llength $loads] > 8} {
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            incr count
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lrange $loads $first [expr {$first + 7}]] \
+                -buffer_name eco_buffer_$count -net_name eco_net_$count
+        }
+    }
+}
+
+# slew and capacitance misses that repair_design leaves: each driver is
+# sized up one step, and one with no larger cell (a delay cell) gets a buffer
+# in front of its loads
+with_output_to_variable limits {
+    report_check_types -max_slew -max_capacitance -violators
+}
+set drivers {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limits] {
+    set pin [find_pin $name]
+    if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    lappend drivers [get_full_name $pin]
+}
+foreach driver [lsort -unique $drivers] {
+    set pin [find_pin $driver]
+    set cell [get_cells -of_objects $pin]
+    regexp {^(.*)_([0-9]+)$} [get_property $cell ref_name] -> base size
+    set larger {}
+    foreach step {2 4 8 16} {
+        if {$step > $size && [llength [get_lib_cells -quiet */${base}_$step]]} {
+            set larger ${base}_$step
+            break
+        }
+    }
+    if {$larger ne ""} {
+        replace_cell $cell $larger
+    } else {
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+            -buffer_name eco_buffer_$count -net_name eco_net_$count
+    }
+    puts "electrical: $driver [get_property $cell ref_name]"
+}
+
+# the full global route below lengthens some nets by a fifth, so single-drive
+# data cells above 0.25 pF are sized up too
+set_max_capacitance 0.25 [current_design]
+with_output_to_variable limits {
+    report_check_types -max_capacitance -violators
+}
+foreach {line driver} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limits] {
+    set pin [find_pin $driver]
+    set cell [get_cells -of_objects $pin]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK" || ![regexp {^(.*)_1$} [get_property $cell ref_name] -> base]} {
+        continue
+    }
+    if {[llength [get_lib_cells -quiet */${base}_2]]} {
+        replace_cell $cell ${base}_2
+        puts "capacitance margin: $driver ${base}_2"
+    }
+}
+
+repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement -max_displacement {2000 400}
 foreach net [$block getNets] {
@@ -50,7 +138,13 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+
+# the bank strips route with no reserve, and a few larger cells there leave
+# the incremental route congested at a strip mouth, where detailed routing
+# then detours by hundreds of microns; with no wire left, a full global
+# route with its own rip-up iterations takes its place
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
 check_placement -verbose
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 

@@ -4,18 +4,14 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 file mkdir $out/reports
 
-# database and def first, since extraction drops the router's patches
-write_db $out/final.odb
+# database and def first, since extraction drops the router's patches; the
+# database is moved into place whole, as the next level and sign-off read it
+write_db $out/final.tmp.odb
+file rename -force $out/final.tmp.odb $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-# extracted parasitics, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner $corners {
-    read_spef -corner $corner $out/final.spef
-}
+extract_corners $out/final
 
 # timing at both corners
 set timing $out/reports/final_timing.txt

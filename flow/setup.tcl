@@ -115,3 +115,20 @@ proc routing_resources {} {
         set_global_routing_layer_adjustment Metal4-$top_layer 0.0
     }
 }
+
+# extracted parasitics at each corner's RC: sign-off takes the rules'
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one, so the
+# nominal extraction is written as it is and then scaled corner by corner
+proc extract_corners {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $name.spef
+    set scale 1.0
+    foreach corner $::corners {
+        set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
+        set scale $factor
+        write_spef ${name}_$corner.spef
+        read_spef {*}[expr {[llength $::corners] > 1 ? "-corner $corner" : ""}] ${name}_$corner.spef
+    }
+}

@@ -3,7 +3,7 @@ set timing_views 1
 set ::clock_tree_built 1
 source flow/setup.tcl
 file mkdir $out/views
-read_spef $out/final.spef
+read_spef [expr {$corner eq "typ" ? "$out/final.spef" : "$out/final_$corner.spef"}]
 
 # the top derates the model's arcs itself, so they are written without
 unset_timing_derate

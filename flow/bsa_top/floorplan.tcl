@@ -44,14 +44,16 @@ foreach name [lsort $slices] location [list "$west $north" "$east $north" "$west
     place_macro -macro_name $name -location $location -orientation $orientation
 }
 
-# matcher memories centre-west in the band, stacked pins to pins across a
-# ten-row strip for their read registers
+# matcher memories west in the band, stacked pins to pins across a ten-row
+# strip for their read registers. Their east edge stays 420 um west of the
+# die centre, clear of the west slices' pin columns, because the north-south
+# nets between those pins cannot cross a memory.
 set memory [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
 set memory_width [ord::dbu_to_microns [$memory getWidth]]
 set memory_height [ord::dbu_to_microns [$memory getHeight]]
 set strip [expr {10 * $row}]
 set band_middle [expr {round(($south + $slice_height + $north) / 2 / $row) * $row}]
-set memory_x [expr {round(($width / 2 - 120.0 - $memory_width) / $site) * $site}]
+set memory_x [expr {round(($width / 2 - 420.0 - $memory_width) / $site) * $site}]
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getMaster] eq $memory} {
