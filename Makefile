@@ -16,7 +16,7 @@ lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(fore
 streams = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(SRAM)/gds/$(memory).gds) \
 	$(if $(filter bsa_top,$(1)),build/bsa_slice/final.gds)
 
-.PHONY: all synth place cts route eco final check-floorplan check-floorplan-bad clean FORCE \
+.PHONY: all synth place cts route eco final handoff signoff ci check-floorplan check-floorplan-bad clean FORCE \
 	$(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place cts route eco final,$(level)-$(stage))) bsa_slice-views
 FORCE:
 
@@ -167,6 +167,29 @@ check-floorplan-bad: build/bsa_slice/place.odb
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
+# SPEF and the constraints by mode
+HANDOFF := build/handoff
+
+build/bsa_top/views/bsa_top.lef: build/bsa_top/final.odb
+	$(call openroad,bsa_top,flow/views.tcl,views_slow,CORNER=slow)
+	$(call openroad,bsa_top,flow/views.tcl,views_typ,CORNER=typ)
+	$(call openroad,bsa_top,flow/views.tcl,views_fast,CORNER=fast)
+
+handoff: build/bsa_slice/views/bsa_slice.lef build/bsa_top/views/bsa_top.lef final
+	@mkdir -p $(HANDOFF)
+	$(foreach level,$(LEVELS),cp build/$(level)/final.gds build/$(level)/final.v build/$(level)/final.spef $(HANDOFF)/ \
+		&& for file in final.gds final.v final.spef; do mv $(HANDOFF)/$$file $(HANDOFF)/$(level)$${file#final}; done &&) true
+	cp build/bsa_slice/views/* build/bsa_top/views/* constraints/bsa_slice_func.sdc constraints/bsa_slice_shift.sdc \
+		constraints/bsa_top_func.sdc constraints/bsa_top_shift.sdc $(HANDOFF)/
+
+# the full sign-off: every level to GDS, the sign-off command on each, and
+# the project's own checks
+signoff: final
+	signoff run signoff/bsa_slice.toml
+	signoff run signoff/bsa_top.toml
+	$(MAKE) check-own
 
 # continuous integration: function at both levels, the slice placed, the
 # constraints held to their limits, and the floorplan and reset checks

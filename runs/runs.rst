@@ -99,3 +99,43 @@ the stage that measures them has run.
      - --
      - 586,057
      - Top routing
+   * - slice-eco-2
+     - bsa_slice
+     - GDS
+     - -0.174
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - Slice ECO at sign-off's RC
+   * - slice-eco-3
+     - bsa_slice
+     - GDS
+     - -3.402
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - Slice ECO at sign-off's RC
+   * - slice-eco-4
+     - bsa_slice
+     - GDS, full sign-off
+     - +0.062
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 648,458 with memories
+     - Slice ECO at sign-off's RC
+   * - top-route-2
+     - bsa_top
+     - detailed route (running)
+     - -0.423 (global route)
+     - --
+     - +0.021 (global route)
+     - 0
+     - 28,057 (first iteration)
+     - --
+     - Top routing

@@ -49,10 +49,29 @@ to 130. What is left is vertical, over the matcher memories (x 600 to
 pin columns (x 1023 to 1319 um), so every net from a pin on the south
 side of the band to one on the north side crosses them.
 
-The fix is to move the matcher memories about 300 um further west, so
-that they end before the slice pin columns, and to judge the top again at
-global route. It has not been run.
+Second attempt
+--------------
 
-Not run at the top: detailed routing, the ECO, extracted timing at either
-corner, GDS, the sign-off command beyond its function and early checks,
-flat timing across both levels and the flat clock report.
+The matcher memories now end 420 um west of the die centre (x 114 to
+899 um), 124 um short of the slice pin columns. The top was run again
+from the floorplan on the final slice views: 50.3% utilization, setup
+met at placement, a trunk of nine ``sg13g2_buf_16`` over 2,182 um with top
+registers at 3.164 ns and slice registers at 3.141 ns after one buffer a
+branch, and 494 hold buffers. Global route reached no overflow after 12
+extra iterations (Metal2 42.7%, Metal3 46.6%, Metal4 11.1%, Metal5
+12.1%, TopMetal1 3.3%), 3,804,595 um of wire.
+
+With global-route parasitics and repair, setup read -0.423 ns and hold
++0.021 ns. The four worst endpoints are the slices' ``scan_en`` pins,
+which only the flow's SDC times at full speed (sign-off holds ``scan_en``
+at 0 in ``func`` and runs ``shift`` at 40 ns). The worst functional
+endpoint is ``reg_rdata[31]`` at -0.03 ns.
+
+Detailed routing took 14.6 minutes for its first iteration and left
+28,057 violations (15,382 shorts, 3,361 Metal2 and 1,028 Metal5 spacing),
+and 18,677 at 60% of the second.
+
+Not finished at the top at the time of this record: detailed routing,
+the ECO, extracted timing at either corner, GDS, the sign-off command
+beyond its function and early checks, flat timing across both levels and
+the flat clock report.

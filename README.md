@@ -21,13 +21,16 @@ verification* and the *Design review*.
 
 The design is **not signed off**. The RTL, the testbench, the reference
 model and the project's own checks are complete. The slice is routed to
-GDS, and the sign-off command passes 26 of its checks and fails two
-(setup slack and electrical limits, listed in `signoff/pending`). The top
-is placed with its clock trees built, but its global route still
-overflows over the matcher memories, so it has no GDS yet and the flat
-checks across both levels have not run. The flow figures come from the
-commit that adds this README text; `runs/` holds the record of each run
-and `runs/signoff.csv` the sign-off figures.
+GDS, and the sign-off command passes every check on it but one:
+electrical limits, with one memory data pin 0.033 ns over its slew limit
+and three registers up to 5 fF over their capacitance limit (listed in
+`signoff/pending`). The top is placed, its clock trees are built and its
+global route has no overflow, but its detailed routing had not finished
+at the last commit, so the top has no GDS, and the top's sign-off run,
+the flat timing across both levels and the flat clock report have not
+run. The figures come from the commit that adds this README text; `runs/`
+holds the record of each run and `runs/signoff.csv` the slice's sign-off
+figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,16 +40,21 @@ and `runs/signoff.csv` the sign-off figures.
 | top cells without slices (synthesis) | estimate 14,000, at most 42,000 | 19,962 | sign-off `size` |
 | utilization after global placement, slice | 52% | 52.5% | `make place` |
 | utilization after global placement, top | 52% | 50.3% | `make place` |
-| slice setup WNS, slow corner, routed | 0 | -0.511 ns (21 endpoints) | sign-off, slice |
-| slice hold WNS, both corners, routed | 0 | +0.021 ns | sign-off, slice |
-| top setup WNS at placement, slow corner | no worse than -0.37 ns | 0.000 ns (ideal clocks) | `make place` |
-| core-clock insertion delay, flat | at most 5.1 ns | slice alone 1.42 to 1.71 ns; flat not measured | slice clock report |
-| core-clock skew, both levels | at most 0.6 ns | slice alone 0.30 ns; flat not measured | sign-off, slice |
-| hold buffers | under 10% of cell area | slice 2.4% | `make check-hold-buffers` |
-| static IR drop per rail | 1.5% slice, 1.5% top | slice 0.12%; top not run | sign-off, slice |
+| slice setup WNS, slow corner, routed | 0 | +0.062 ns | sign-off, slice |
+| slice hold WNS, worst mode and corner | 0 | +0.032 ns | sign-off, slice |
+| top setup WNS at global route, slow corner | 0 | -0.423 ns, only on the slices' `scan_en` pins in the flow's SDC; -0.03 ns functional | top global route |
+| core-clock insertion delay, flat | at most 5.1 ns | slice alone 1.44 to 1.76 ns; top registers 3.16 ns and slices 3.14 ns at their pins (placement estimate); flat not measured | slice final, top clock tree |
+| core-clock skew, both levels | at most 0.6 ns | slice alone 0.32 ns; flat not measured | sign-off, slice |
+| hold buffers | under 10% of cell area | slice 2.46% | `make check-hold-buffers` |
+| static IR drop per rail | 1.5% slice, 1.5% top | slice 0.15%; top not run | sign-off, slice |
 | slice DRC, LVS, antenna, routing | clean | clean | sign-off, slice |
+| slice power at the workload | | 31.0 mW | sign-off, slice |
 | line and branch coverage | 90% | passed at both levels | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | passed at both levels | sign-off `mutants` |
+
+The top's utilization after global placement is 50.3%, short of 52%,
+because the outline was fixed from an earlier netlist whose placed cell
+area was larger. It is reported as it is, not padded.
 
 ## Running
 
@@ -60,9 +68,14 @@ constraint checks on the placed slice and the synthesized top, the
 floorplan check with its bad input, and the four-state reset simulation
 with its bad input.
 
-Other targets: `make synth`, `make place` (both levels to placement),
-`make bsa_slice-views` (the slice abstract for the top), `make
-check-floorplan`.
+Other targets: `make synth`, `make place`, `make cts`, `make route`,
+`make eco` and `make final` take both levels through each stage (the
+slice first, since the top uses its views), `make bsa_slice-views` writes
+the slice abstract, and `make check-own` runs the project's own checks
+(flat timing across both levels, the flat clock report, hold-buffer
+share, TopMetal2 spacing, scan shift through every chain, utilization
+and the four-state reset simulation), `make check-own-bad` shows each of
+them failing on its bad input.
 
 ## Tools
 
