@@ -1,4 +1,4 @@
-set start build/bsa_slice/final.odb
+set start build/$::env(LEVEL)/final.odb
 set timing_views 1
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -7,10 +7,10 @@ read_spef [expr {$corner eq "typ" ? "$out/final.spef" : "$out/final_$corner.spef
 
 # the top derates the model's arcs itself, so they are written without
 unset_timing_derate
-write_timing_model -library_name bsa_slice_$corner -cell_name bsa_slice $out/views/bsa_slice_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
 
-# obstructions follow the slice's own shapes, so that the top can route
+# obstructions follow the level's own shapes, so that the top can route
 # over a slice where the slice leaves room, the sample bus above all
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_factor 0 $out/views/bsa_slice.lef
+    write_abstract_lef -bloat_factor 0 $out/views/$level.lef
 }
