@@ -131,11 +131,11 @@ the stage that measures them has run.
      - Slice ECO at sign-off's RC
    * - top-route-2
      - bsa_top
-     - detailed route (running)
+     - detailed route, iteration 8 (running)
      - -0.423 (global route)
      - --
      - +0.021 (global route)
      - 0
-     - 28,057 (first iteration)
+     - 1,354 (router, iteration 8)
      - --
      - Top routing

@@ -68,8 +68,30 @@ at 0 in ``func`` and runs ``shift`` at 40 ns). The worst functional
 endpoint is ``reg_rdata[31]`` at -0.03 ns.
 
 Detailed routing took 14.6 minutes for its first iteration and left
-28,057 violations (15,382 shorts, 3,361 Metal2 and 1,028 Metal5 spacing),
-and 18,677 at 60% of the second.
+28,057 violations (15,382 shorts, 3,361 Metal2 and 1,028 Metal5 spacing).
+That run was stopped with the session's other jobs, and the route stage
+was started again from the same clock-tree database with 12 threads.
+
+.. table:: Detailed routing, violations after each iteration
+
+   =========  ==========
+   iteration  violations
+   =========  ==========
+   0          28,057
+   1          9,425
+   2          8,768
+   3          2,236
+   4          1,709
+   5          1,586
+   6          1,468
+   7          1,367
+   8          1,354
+   =========  ==========
+
+From the fourth iteration on the count falls by less than 10% an
+iteration. Where the remaining markers lie was not read. The run was
+still going when this record was written, so whether it reaches zero is
+not known.
 
 Not finished at the top at the time of this record: detailed routing,
 the ECO, extracted timing at either corner, GDS, the sign-off command

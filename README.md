@@ -10,7 +10,7 @@ drained to the DMA as 64-bit records. The block is built in IHP SG13G2 at
 sequencer and merger, AHB-Lite register port, two SRAMs) and a hardened
 slice (`bsa_slice`: eight channels, four SRAMs) placed four times.
 
-<img src="runs/bsa_top_place.png" width="560" alt="bsa_top after placement">
+<img src="runs/bsa_top_place.png" width="560" alt="bsa_top after placement, with the matcher memories at the west of the band">
 
 The documents are in `doc/`: the specification (*Huia-BSA interface* for
 ports, registers and behaviour, *Huia-BSA specification* for structure,
