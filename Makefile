@@ -16,16 +16,18 @@ lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(fore
 streams = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(SRAM)/gds/$(memory).gds) \
 	$(if $(filter bsa_top,$(1)),build/bsa_slice/final.gds)
 
-.PHONY: all synth place cts route eco final handoff signoff ci check-floorplan check-floorplan-bad clean FORCE \
-	$(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place cts route eco final,$(level)-$(stage))) bsa_slice-views
+.PHONY: all synth place cts grt route eco patch final handoff signoff ci check-floorplan check-floorplan-bad clean FORCE \
+	$(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place cts grt route eco patch final,$(level)-$(stage))) bsa_slice-views
 FORCE:
 
 all: final
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-place)
 cts: $(foreach level,$(LEVELS),$(level)-cts)
+grt: $(foreach level,$(LEVELS),$(level)-grt)
 route: $(foreach level,$(LEVELS),$(level)-route)
 eco: $(foreach level,$(LEVELS),$(level)-eco)
+patch: $(foreach level,$(LEVELS),$(level)-patch)
 final: $(foreach level,$(LEVELS),$(level)-final)
 
 # a level's sources are those of its design file, else all of rtl/
@@ -47,8 +49,8 @@ LEVEL=$(1) $(4) $(TIME) -o build/$(1)/logs/$(3).time openroad -no_init -exit $(2
 @echo "$(1) $(3): $$(cat build/$(1)/logs/$(3).time)"
 endef
 
-# stages of one level: its name, then the stamp and view that its floorplan
-# needs from the level below
+# stages of one level: its name, then the views of the level below, whose
+# content its floorplan stamp holds, and the files that its stream reads
 define level
 $(1)-synth: build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
@@ -69,7 +71,7 @@ build/$(1)/synth.v: build/$(1)/synth.hash
 build/$(1)/floorplan.hash: build/$(1)/synth.hash $(2) FORCE
 	$$(call stamp,$$@,build/$(1)/synth.hash $(2) flow/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc constraints/$(1)_flow.sdc)
 
-build/$(1)/floorplan.odb: build/$(1)/floorplan.hash build/$(1)/synth.v $(3)
+build/$(1)/floorplan.odb: build/$(1)/floorplan.hash build/$(1)/synth.v
 	$$(call openroad,$(1),flow/$(1)/floorplan.tcl,floorplan)
 
 build/$(1)/scan.hash: build/$(1)/floorplan.hash FORCE
@@ -96,8 +98,10 @@ build/$(1)/place.png: build/$(1)/place.odb flow/image.py
 	klayout -zz -r flow/image.py -rd source=build/$(1)/place.def -rd target=$$@ -rd lefs="$$(call lefs,$(1))"
 
 $(1)-cts: build/$(1)/cts.odb
+$(1)-grt: build/$(1)/grt.odb
 $(1)-route: build/$(1)/route.odb
 $(1)-eco: build/$(1)/eco.odb
+$(1)-patch: build/$(1)/patch.odb
 $(1)-final: build/$(1)/final.gds build/$(1)/final.png
 
 build/$(1)/cts.hash: build/$(1)/place.hash FORCE
@@ -107,25 +111,41 @@ build/$(1)/cts.odb: build/$(1)/cts.hash build/$(1)/place.odb
 	$$(call openroad,$(1),flow/cts.tcl,cts)
 	@grep -E "^(wns|tns|worst)" build/$(1)/reports/cts_timing.txt
 
-build/$(1)/route.hash: build/$(1)/cts.hash FORCE
-	$$(call stamp,$$@,build/$(1)/cts.hash flow/setup.tcl flow/route.tcl)
+build/$(1)/grt.hash: build/$(1)/cts.hash FORCE
+	$$(call stamp,$$@,build/$(1)/cts.hash flow/setup.tcl flow/grt.tcl)
 
-build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/cts.odb
-	$$(call openroad,$(1),flow/route.tcl,route)
-	@grep -A10 "Final congestion report" build/$(1)/logs/route.log > build/$(1)/reports/congestion.txt
+build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
+	$$(call openroad,$(1),flow/grt.tcl,grt)
+	@grep -A10 "Final congestion report" build/$(1)/logs/grt.log > build/$(1)/reports/congestion.txt
 	@tail -1 build/$(1)/reports/congestion.txt
+	@grep -E "^(wns|tns|worst)" build/$(1)/reports/global_route_timing.txt | tail -3
+
+build/$(1)/route.hash: build/$(1)/grt.hash FORCE
+	$$(call stamp,$$@,build/$(1)/grt.hash flow/setup.tcl flow/route.tcl)
+
+build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/grt.odb
+	$$(call openroad,$(1),flow/route.tcl,route)
+	@grep "Number of violations" build/$(1)/logs/route.log | tail -1
 
 build/$(1)/eco.hash: build/$(1)/route.hash FORCE
-	$$(call stamp,$$@,build/$(1)/route.hash flow/setup.tcl flow/eco.tcl)
+	$$(call stamp,$$@,build/$(1)/route.hash flow/setup.tcl flow/eco_procs.tcl flow/eco.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
 	$$(call openroad,$(1),flow/eco.tcl,eco)
 	@cat build/$(1)/reports/eco.txt
 
-build/$(1)/final.hash: build/$(1)/eco.hash FORCE
-	$$(call stamp,$$@,build/$(1)/eco.hash flow/setup.tcl flow/final.tcl)
+build/$(1)/patch.hash: build/$(1)/eco.hash FORCE
+	$$(call stamp,$$@,build/$(1)/eco.hash flow/setup.tcl flow/eco_procs.tcl flow/patch.tcl)
 
-build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/eco.odb
+build/$(1)/patch.odb: build/$(1)/patch.hash build/$(1)/eco.odb
+	$$(call openroad,$(1),flow/patch.tcl,patch_find,PHASE=find)
+	$$(call openroad,$(1),flow/patch.tcl,patch,PHASE=apply)
+	@cat build/$(1)/reports/patch.txt
+
+build/$(1)/final.hash: build/$(1)/patch.hash FORCE
+	$$(call stamp,$$@,build/$(1)/patch.hash flow/setup.tcl flow/final.tcl)
+
+build/$(1)/final.odb: build/$(1)/final.hash build/$(1)/patch.odb
 	$$(call openroad,$(1),flow/final.tcl,final)
 	@grep -E "^(wns|tns|slow|fast)" build/$(1)/reports/final_timing.txt
 
@@ -141,15 +161,18 @@ build/$(1)/final.png: build/$(1)/final.odb flow/image.py
 endef
 
 $(eval $(call level,bsa_slice))
-$(eval $(call level,bsa_top,build/bsa_slice/views.hash,build/bsa_slice/views/bsa_slice.lef build/bsa_slice/final.gds))
+SLICE_VIEWS := $(addprefix build/bsa_slice/views/,bsa_slice.lef bsa_slice_slow.lib bsa_slice_typ.lib bsa_slice_fast.lib)
+$(eval $(call level,bsa_top,$(SLICE_VIEWS),build/bsa_slice/views/bsa_slice.lef build/bsa_slice/final.gds))
 
-# slice abstract for the top: LEF once, Liberty one corner per session
-bsa_slice-views: build/bsa_slice/views/bsa_slice.lef
+# slice abstract for the top: LEF once, Liberty one corner per session. The
+# top's stamp holds their content, so a slice run that writes the same views
+# leaves the top as it is.
+bsa_slice-views: $(SLICE_VIEWS)
 
 build/bsa_slice/views.hash: build/bsa_slice/final.hash FORCE
 	$(call stamp,$@,build/bsa_slice/final.hash flow/setup.tcl flow/views.tcl)
 
-build/bsa_slice/views/bsa_slice.lef: build/bsa_slice/views.hash build/bsa_slice/final.odb
+$(SLICE_VIEWS) &: build/bsa_slice/views.hash build/bsa_slice/final.odb
 	$(call openroad,bsa_slice,flow/views.tcl,views_slow,CORNER=slow)
 	$(call openroad,bsa_slice,flow/views.tcl,views_typ,CORNER=typ)
 	$(call openroad,bsa_slice,flow/views.tcl,views_fast,CORNER=fast)

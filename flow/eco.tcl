@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports
+source flow/eco_procs.tcl
 
 # global routes for the parasitics of nets that the repair changes, and the
 # extracted parasitics of the routed design for all others
@@ -11,9 +12,20 @@ routing_resources
 global_route -congestion_iterations 50
 extract_corners $out/route
 
+# timing judged as sign-off's modes hold the test ports: low in function,
+# high in shift. The flow's own constraints leave them free, which times the
+# scan enable's fanout as a one-cycle path that no mode has.
 set report $out/reports/eco.txt
-set worst_setup [worst_slack -max]
-set worst_hold [worst_slack -min]
+set worst_setup {}
+set worst_hold {}
+foreach value {0 1} {
+    set_case_analysis $value [get_ports {test_mode scan_en}]
+    lappend worst_setup [worst_slack -max]
+    lappend worst_hold [worst_slack -min]
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set worst_setup [tcl::mathfunc::min {*}$worst_setup]
+set worst_hold [tcl::mathfunc::min {*}$worst_hold]
 with_output_to_variable limits {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
@@ -30,24 +42,11 @@ if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $electrical == 0 && $antennas =
     exit
 }
 
-# repair with the routed parasitics, then detailed routing of every net along
-# its global route: the router can't read back the short diagonal jogs that
-# its first run left at off-grid memory and port pins (DRT-1010), even on
-# nets that the repair leaves alone, so no wire of the first run is kept
+# repair with the routed parasitics
 remove_fillers
 global_route -start_incremental
+set before [net_pins]
 repair_design -slew_margin 10 -cap_margin 10
-
-# pins by the names that reports print, bus bits and escaped instances alike
-proc find_pin {name} {
-    foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
-        set pins [get_pins -quiet $pattern]
-        if {[llength $pins] == 1} {
-            return $pins
-        }
-    }
-    error "no pin $name"
-}
 
 # fanout above the Liberty limit of 8 that repair_design leaves: antenna
 # diodes on the net are removed, since the antenna rounds below place their
@@ -79,37 +78,7 @@ foreach {line driver} [regexp -all -inline -line {^(\S+)\s+8\s+\d+\s+-\d+ \(VIOL
 # slew and capacitance misses that repair_design leaves: each driver is
 # sized up one step, and one with no larger cell (a delay cell) gets a buffer
 # in front of its loads
-with_output_to_variable limits {
-    report_check_types -max_slew -max_capacitance -violators
-}
-set drivers {}
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limits] {
-    set pin [find_pin $name]
-    if {[get_property $pin direction] ne "output"} {
-        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    lappend drivers [get_full_name $pin]
-}
-foreach driver [lsort -unique $drivers] {
-    set pin [find_pin $driver]
-    set cell [get_cells -of_objects $pin]
-    regexp {^(.*)_([0-9]+)$} [get_property $cell ref_name] -> base size
-    set larger {}
-    foreach step {2 4 8 16} {
-        if {$step > $size && [llength [get_lib_cells -quiet */${base}_$step]]} {
-            set larger ${base}_$step
-            break
-        }
-    }
-    if {$larger ne ""} {
-        replace_cell $cell $larger
-    } else {
-        incr count
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
-            -buffer_name eco_buffer_$count -net_name eco_net_$count
-    }
-    puts "electrical: $driver [get_property $cell ref_name]"
-}
+size_up [violating_drivers] eco count stdout
 
 # the full global route below lengthens some nets by a fifth, so single-drive
 # data cells above 0.25 pF are sized up too
@@ -133,31 +102,30 @@ foreach {line driver} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement -max_displacement {2000 400}
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        odb::dbWire_destroy [$net getWire]
+
+if {$level eq "bsa_slice"} {
+    # the slice's detailed routing starts again for every net along its
+    # global route. The bank strips route with no reserve, and a few larger
+    # cells there leave the incremental route congested at a strip mouth,
+    # where detailed routing then detours by hundreds of microns; with no
+    # wire left, a full global route with its own rip-up iterations takes
+    # its place.
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
+} else {
+    # the top keeps every wire that the repair left alone, since a full
+    # detailed route takes over an hour there
+    set file [open $report a]
+    puts $file "nets routed again: [remove_changed_wires $before]"
+    close $file
+    global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 }
-
-# the bank strips route with no reserve, and a few larger cells there leave
-# the incremental route congested at a strip mouth, where detailed routing
-# then detours by hundreds of microns; with no wire left, a full global
-# route with its own rip-up iterations takes its place
-global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
 check_placement -verbose
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-
-# antennas that detailed routing left, each round followed by its own
-# routing in this session
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $out/reports/eco_antenna.txt
-
-# fill without decap, whose Metal1 breaks M1.b, once no diode is to come
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+finish_routing eco
 
 write_db $out/eco.odb

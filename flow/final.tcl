@@ -1,4 +1,4 @@
-set start build/$::env(LEVEL)/eco.odb
+set start build/$::env(LEVEL)/patch.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl

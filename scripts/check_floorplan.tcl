@@ -117,9 +117,10 @@ if {$level eq "bsa_slice"} {
         set inside [expr {$inside && [$inst getOrient] eq $wanted}]
     }
     set upper [lindex [lsearch -all -inline -not -exact $memories $lower] 0]
-    set gap [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-    set inside [expr {$inside && $gap <= 12 * $row}]
-    verdict matcher-memories $inside [format "in the band west of the centre, pins facing across %.2f um (lower MX, upper R0)" $gap]
+    set below [microns [expr {[[$lower getBBox] yMin] - $band_bottom}]]
+    set above [microns [expr {$band_top - [[$upper getBBox] yMax]}]]
+    set inside [expr {$inside && $below <= 4 * $row && $above <= 4 * $row}]
+    verdict matcher-memories $inside [format "in the band west of the centre against its edges, %.2f um above the south slices and %.2f um below the north slices, pins facing the band (lower MX, upper R0)" $below $above]
 
     set ratio [expr {double([$die dx]) / [$die dy]}]
     set west_channel [microns [expr {[$northwest xMin] - [$core xMin]}]]

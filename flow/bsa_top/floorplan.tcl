@@ -44,15 +44,18 @@ foreach name [lsort $slices] location [list "$west $north" "$east $north" "$west
     place_macro -macro_name $name -location $location -orientation $orientation
 }
 
-# matcher memories west in the band, stacked pins to pins across a ten-row
-# strip for their read registers. Their east edge stays 420 um west of the
-# die centre, clear of the west slices' pin columns, because the north-south
-# nets between those pins cannot cross a memory.
+# matcher memories west in the band, one against each band edge with its
+# pins facing the band's middle, three rows clear of the slices and on the
+# horizontal tracks. Their east edge stays 420 um west of the die centre,
+# clear of the west slices' pin columns. A memory blocks Metal1 to Metal3 and most of Metal4 over its
+# whole width, so the band's logic between them must not have to cross one:
+# stacked across a ten-row strip in the band's middle, about 270 nets
+# crossed them on the Metal4 gaps between their supply stripes and on
+# TopMetal1, and detailed routing stalled there.
 set memory [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
 set memory_width [ord::dbu_to_microns [$memory getWidth]]
 set memory_height [ord::dbu_to_microns [$memory getHeight]]
-set strip [expr {10 * $row}]
-set band_middle [expr {round(($south + $slice_height + $north) / 2 / $row) * $row}]
+set clearance [expr {3 * $row}]
 set memory_x [expr {round(($width / 2 - 420.0 - $memory_width) / $site) * $site}]
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -61,8 +64,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 lassign [lsort $memories] lower upper
-place_macro -macro_name $lower -location [list $memory_x [expr {$band_middle - $strip / 2 - $memory_height}]] -orientation MX
-place_macro -macro_name $upper -location [list $memory_x [expr {$band_middle + $strip / 2}]] -orientation R0
+place_macro -macro_name $lower -location [list $memory_x [expr {$south + $slice_height + $clearance}]] -orientation MX
+place_macro -macro_name $upper -orientation R0 \
+    -location [list $memory_x [expr {floor(($north - $clearance - $memory_height) / 0.42) * 0.42}]]
 
 # rows stop one row and ten sites short of every slice and memory
 cut_rows -halo_width_x [expr {10 * $site}] -halo_width_y $row

@@ -1,0 +1,106 @@
+set start build/$::env(LEVEL)/eco.odb
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/setup.tcl
+set block [ord::get_db_block]
+file mkdir $out/reports
+
+# the ECO's own full global route moves nets, so a few pins can end just over
+# a slew or capacitance limit. This stage sizes up the drivers of pins
+# within a margin of their limits, and routes again only the nets of the
+# cells that it changed or that legalisation moved. It runs in two sessions:
+# extraction rewrites the router's patches as diagonal jogs, which the router
+# can't read back, so the first session (PHASE=find) extracts and lists the
+# drivers, and the second (PHASE=apply) makes the changes on a fresh read.
+set phase $::env(PHASE)
+set drivers_file $out/reports/patch_drivers.txt
+
+source flow/eco_procs.tcl
+
+if {$phase eq "find"} {
+    extract_corners $out/patch
+    set report [open $out/reports/patch.txt w]
+    with_output_to_variable before {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    puts $report "before, at the limits:\n$before"
+    set drivers [violating_drivers]
+
+    # single-drive data cells within 10% of their capacitance limit of 0.3 pF
+    set_max_capacitance 0.27 [current_design]
+    foreach driver [violating_drivers] {
+        set pin [find_pin $driver]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] ne "CLOCK" && [regexp {_1$} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend drivers $driver
+        }
+    }
+
+    # memory inputs, whose slew limit (0.595 ns at the slow corner) binds
+    # first: a margin of 5%
+    foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [get_property $pin slew_max] > 0.565} {
+            lappend drivers [get_full_name [get_pins -of_objects $net -filter "direction == output"]]
+        }
+    }
+    set drivers [lsort -unique $drivers]
+    puts $report "drivers within the margins: [llength $drivers]"
+    close $report
+    set file [open $drivers_file w]
+    puts $file [join $drivers \n]
+    close $file
+    exit
+}
+
+set report [open $out/reports/patch.txt a]
+set file [open $drivers_file]
+set drivers [split [string trim [read $file]] \n]
+close $file
+if {[llength $drivers] == 0} {
+    close $report
+    write_db $out/patch.odb
+    exit
+}
+
+# the global routes of the present placement, to follow the changes
+routing_resources
+global_route -congestion_iterations 50
+global_route -start_incremental
+set before [net_pins]
+
+# each driver one size up, or a buffer in front of the loads of a delay cell
+set count 0
+set changed [size_up $drivers patch count $report]
+
+# insert_buffer may append to the names it is given
+foreach inst [$block getInsts] {
+    if {[string match patch_buffer_* [$inst getName]]} {
+        lappend changed $inst
+    }
+}
+
+# only the changed cells may move in legalisation; fill goes first and
+# comes back once routing is done
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# nets of changed or moved cells lose their wires and are routed again
+puts $report "nets routed again: [remove_changed_wires $before]"
+close $report
+
+global_route -end_incremental -congestion_report_file $out/reports/patch_congestion.rpt
+
+finish_routing patch
+
+write_db $out/patch.odb
