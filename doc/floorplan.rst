@@ -65,6 +65,33 @@ logic.
    utilization                     52.5%           50.3%
    ==============================  ==============  ==============
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen (see *Huia-BSA specification*, section *RTL freeze*),
+and the outline below is the one that the conditions above fix with the
+frozen netlists. It is the outline of every layout run since the freeze.
+
+.. table:: Outline at RTL freeze
+
+   =====================  =======================  ==============
+   level and box          width x height (um)      area (um2)
+   =====================  =======================  ==============
+   ``bsa_slice`` die      1274.40 x 653.94         833,381
+   ``bsa_slice`` core     1264.80 x 646.38         817,541
+   ``bsa_top`` die        2638.08 x 1757.70        4,636,953
+   ``bsa_top`` core       2628.48 x 1750.14        4,600,208
+   =====================  =======================  ==============
+
+The slice reaches the 52% at which it was solved (52.5%). The top does
+not: its width is fixed by the slices and the channels (``2 x 1274.40 +
+2 x 39.84 + 9.6``), its height by the 3:2 outline, and with the frozen
+netlist its free area holds 50.3%. Reaching 52% would take about 38,700
+um2 off the top's free area, which narrowing both channels from 39.84 to
+about 34.3 um would do, but the north centre channel carries the 130 nets
+of the sample bus on about 114 vertical tracks already, so the channels
+stay and the top's utilization is reported at 50.3%.
+
 The placed cell area includes the scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2
 against 49.0 um2 for the plain flop), the tie cells and a buffer on every
 port. The macro area of the top counts the four slices (833,391 um2 each)
@@ -140,13 +167,23 @@ test pins on the south edge up the south channel and across the band. The
 south slices carry chains 4 to 7.
 
 The two ``RM_IHPSG13_1P_64x64_c2_bm_bist`` memories of the matcher sit
-west of the centre in the middle of the band, stacked pins to pins across a
-strip of ten rows. Their east edge is 420 um west of the die centre, so
-they end about 120 um short of the pin columns of the west slices (x 1023
-to 1319 um). Every north-south net between those pins then runs beside the
-memories rather than over them. The centre stays with the distributor and
-the register port, the parser takes the west end of the band and the
-merger the east end.
+west of the centre against the band's edges, three rows clear of the
+south and north slices, with their pins facing the band (the lower one
+MX, the upper one R0). Each is 784.48 um wide and 64.36 um high, blocks
+Metal1 to Metal3 and covers most of Metal4 with its supply stripes, so
+the 314 um of band between them holds the matcher and parser logic and
+nothing has to cross a memory. Their east edge is 420 um west of the die
+centre, so they end about 120 um short of the pin columns of the west
+slices (x 1023 to 1319 um), and every north-south net between those pins
+runs beside the memories. The centre stays with the distributor and the
+register port, the parser takes the west end of the band and the merger
+the east end.
+
+The memories first stood stacked pins to pins across a ten-row strip in
+the middle of the band. About 270 nets then crossed them on the Metal4
+gaps between their supply stripes and on TopMetal1, and detailed routing
+stalled over them (the record *Top routing*, section *Where the markers
+lay*).
 
 .. table:: Top pins
 
@@ -192,7 +229,10 @@ reserves, and nets between the south pins and the west edge run in the
 Metal2 are therefore kept whole, and the top may route over the slices.
 With the matcher memories 120 um west of the centre, the nets between the
 north and south slice pins crossed the memories, and global routing
-overflowed by 130 there (x 600 to 1200 um, all vertical).
+overflowed by 130 there (x 600 to 1200 um, all vertical); with them 420 um
+west of the centre but stacked in the band's middle, the band's own nets
+crossed them and detailed routing stalled there, which put them against
+the band's edges.
 
 .. table:: Global routing reserves
 

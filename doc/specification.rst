@@ -219,3 +219,22 @@ and slice ports), 8 to 10 through the top's core flops and 11 through the
 fabric flops. No chain ends on a synchronizer's first stage. Clock gates
 are ``sg13g2_slgcp_1`` behind ``bsa_clock_gate``, whose test enable is
 ``scan_en``. ``test_mode`` bypasses the reset synchronizers.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at the files in ``rtl/`` as they stand since the
+change that gave the abandoned-average and dropped-group counts one
+ones-counter module. From then on, a change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its change
+description and in *Design review*. The outline that the frozen RTL
+fixes at each level, with its derivation, is in *Huia-BSA floorplan,
+clocking and power*, section *Sizing*.
+
+At the freeze, every check of the sign-off command's function group
+passes at both levels (lock, design, bench, coverage with 90% of lines
+and branches, mutants), and the results of the first full layout pass
+called for no change to the RTL: the layout misses found there were
+mended in the floorplan and the flow.
+

@@ -139,3 +139,34 @@ the stage that measures them has run.
      - 1,354 (router, iteration 8)
      - --
      - Top routing
+   * - top-route-3
+     - bsa_top
+     - detailed route, iteration 11 (stopped)
+     - -0.423 (global route)
+     - --
+     - +0.021 (global route)
+     - 0
+     - 863 (router, iteration 10)
+     - --
+     - Top routing
+   * - slice-patch
+     - bsa_slice
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.061
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 263,413
+     - Slice electrical patch
+   * - top-route-4
+     - bsa_top
+     - global route (memories at the band's edges)
+     - -0.008 (global route)
+     - -0.014
+     - -0.072 (global route)
+     - 0
+     - --
+     - --
+     - Top routing
+

@@ -86,12 +86,65 @@ was started again from the same clock-tree database with 12 threads.
    6          1,468
    7          1,367
    8          1,354
+   9          1,316
+   10         863
    =========  ==========
 
-From the fourth iteration on the count falls by less than 10% an
-iteration. Where the remaining markers lie was not read. The run was
-still going when this record was written, so whether it reaches zero is
-not known.
+From the fourth iteration on the count fell by less than 10% an
+iteration. The run reached its eleventh iteration in 52 minutes of
+detailed routing and was stopped with the session. The markers left after
+iteration 10 were on upper layers only: 353 Metal4 and 264 Metal5 shorts,
+108 Metal4 spacing, 94 Via4 cut spacing, 20 on TopMetal1.
+
+Where the markers lay
+---------------------
+
+The route stage was split so that global routing is saved apart
+(``grt.odb``), and detailed routing now writes its markers after every
+iteration. The same run was repeated from the same database (identical
+global route: 3,804,595 um, setup -0.423 ns) and its markers after
+iteration 1 (9,425) were sorted by place:
+
+.. table:: Markers after iteration 1, by layer and place
+
+   =========  ====================  ===============  ==========
+   layer      over the two matcher  in the 38 um     elsewhere
+              memories              strip between
+   =========  ====================  ===============  ==========
+   Metal2     15                    156              5,457
+   Metal3     0                     34               448
+   Metal4     449                   12               442
+   Metal5     587                   266              1,293
+   Via4       40                    0                0
+   TopMetal1  211                   2                3
+   TopVia1    10                    0                0
+   =========  ====================  ===============  ==========
+
+Every Via4 and TopMetal1 marker, and half of those on Metal4, lay over
+the memories. Each ``RM_IHPSG13_1P_64x64_c2_bm_bist`` is 784.48 um wide
+and 64.36 um high; it blocks Metal1 to Metal3 and covers Metal4 with
+supply pins and obstructions 2.29 um wide every 5.62 um. In the global
+route 271 nets crossed the memories on Metal4, in the gaps between those
+stripes, and 259 on TopMetal1, because the memories were stacked across a
+ten-row strip in the middle of the band and the matcher logic around
+them connects north to south. The markers there were shorts to the
+memories' VDD and VSS pins and to the memory obstruction, and cut spacing
+to the Metal5 supply straps' vias.
+
+Third attempt: memories at the band's edges
+-------------------------------------------
+
+The two memories now stand against the band's edges, three rows clear of
+the south and north slices, with their pins facing the band (lower MX,
+upper R0); the 314 um of band between them holds the logic, which no
+longer has to cross a memory. On the slice views of the session before,
+placement gave 50.3% utilization and setup -0.045 ns at placement, only
+on ``u_slice0/scan_en``; global route had no overflow (Metal2 44.8%,
+Metal3 47.2%, Metal4 10.1%, Metal5 10.8%, TopMetal1 1.6%, against 3.3%
+before), 3,704,652 um of wire. After global-route repair setup read
+-0.154 ns, on ``u_merger.skid_data`` from the input ``drn_ready`` through
+a 0.685 ns hold buffer, and hold -0.013 ns. The run on the final slice
+views follows.
 
 Not finished at the top at the time of this record: detailed routing,
 the ECO, extracted timing at either corner, GDS, the sign-off command
