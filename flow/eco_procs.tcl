@@ -99,9 +99,12 @@ proc remove_changed_wires {before} {
 
 # detailed routing of a routed database. The router can't read back the
 # short diagonal jogs that extraction leaves at off-grid memory and port
-# pins (DRT-1010): such nets lose their wires too, and routing starts again.
+# pins (DRT-1010), and it names only some of them in each attempt, so on
+# the first such error every net on a memory pin or a port loses its wires
+# with the nets it named, and routing starts again.
 proc route_again {drc} {
-    for {set attempt 0} {$attempt < 5} {incr attempt} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
         # errors are caught inside and left in the log
         with_output_to_variable log [list detailed_route -output_drc $drc -verbose 1]
         puts $log
@@ -111,20 +114,35 @@ proc route_again {drc} {
         if {![regexp {\[ERROR } $log]} {
             return
         }
-        set count 0
+        set nets {}
         foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set nets $name [$block findNet $name]
+        }
+        if {![dict size $nets]} {
+            error "detailed routing failed, and not on a diagonal jog"
+        }
+        foreach inst [$block getInsts] {
+            if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+                    }
+                }
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            dict set nets [[$bterm getNet] getName] [$bterm getNet]
+        }
+        set count 0
+        dict for {name net} $nets {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr count
             }
         }
-        if {$count == 0} {
-            error "detailed routing failed, and not on a diagonal jog"
-        }
         puts "wires removed for diagonal jogs: $count"
     }
-    error "detailed routing failed five times"
+    error "detailed routing failed three times"
 }
 
 # detailed routing, then the antennas that it left, each round followed by

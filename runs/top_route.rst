@@ -143,8 +143,36 @@ on ``u_slice0/scan_en``; global route had no overflow (Metal2 44.8%,
 Metal3 47.2%, Metal4 10.1%, Metal5 10.8%, TopMetal1 1.6%, against 3.3%
 before), 3,704,652 um of wire. After global-route repair setup read
 -0.154 ns, on ``u_merger.skid_data`` from the input ``drn_ready`` through
-a 0.685 ns hold buffer, and hold -0.013 ns. The run on the final slice
-views follows.
+a 0.685 ns hold buffer, and hold -0.013 ns.
+
+The run on the final slice views (``make bsa_top-final``, 8 threads) gave
+the same placement figures and a global route with no overflow (Metal2
+44.7%, Metal3 47.3%, Metal4 10.0%, Metal5 10.8%, TopMetal1 1.5%). After
+global-route repair setup read -0.008 ns (``hdr_word0``) and hold
+-0.072 ns (``u_merger.fifos[0].u_fifo.write_data`` from slice 0's
+``drain_data``), both left to the ECO on extracted parasitics.
+
+.. table:: Detailed routing with the memories at the band's edges
+
+   =========  ==========  =========
+   iteration  violations  minutes
+   =========  ==========  =========
+   0          26,629      11.2
+   1          8,858       10.3
+   2          7,818       4.1
+   3          397         2.4
+   4          66          0.7
+   5          27          0.8
+   6          27          0.2
+   7          0           1.4
+   =========  ==========  =========
+
+After iteration 1, 43 markers of 8,858 lay over the memories (against
+1,375 of 9,425 before), none on Via4 and one on TopMetal1; the rest were
+Metal2 and Metal5 crowding at the die centre, around the slice pin
+clusters, which the later iterations cleared. Antenna checking then found
+31 nets over the ratio; their diodes cost another detailed route, whose
+first passes took 8.1 and 6.9 minutes.
 
 Not finished at the top at the time of this record: detailed routing,
 the ECO, extracted timing at either corner, GDS, the sign-off command
