@@ -97,13 +97,36 @@ proc remove_changed_wires {before} {
     return $count
 }
 
-# detailed routing of a routed database. The router can't read back the
-# short diagonal jogs that extraction leaves at off-grid memory and port
-# pins (DRT-1010), and it names only some of them in each attempt, so on
-# the first such error every net on a memory pin or a port loses its wires
-# with the nets it named, and routing starts again.
+# wires that extraction rewrote: it turns the router's pin patches at
+# off-grid memory, slice and port pins into short jumpers, which the router
+# can't read back (DRT-1010, non-orthogonal wire). Such nets lose their
+# wires and are routed again.
+proc remove_extraction_jogs {} {
+    set decoder [odb::dbWireDecoder]
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_SHORT} {
+                odb::dbWire_destroy $wire
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+# detailed routing of a routed database, after the wires with extraction's
+# jumpers are removed; a net that the router still names for a diagonal jog
+# loses its wires too, and routing starts again.
 proc route_again {drc} {
     set block [ord::get_db_block]
+    puts "wires removed for extraction's jumpers: [remove_extraction_jogs]"
     for {set attempt 0} {$attempt < 3} {incr attempt} {
         # errors are caught inside and left in the log
         with_output_to_variable log [list detailed_route -output_drc $drc -verbose 1]
@@ -114,31 +137,16 @@ proc route_again {drc} {
         if {![regexp {\[ERROR } $log]} {
             return
         }
-        set nets {}
-        foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
-            dict set nets $name [$block findNet $name]
-        }
-        if {![dict size $nets]} {
-            error "detailed routing failed, and not on a diagonal jog"
-        }
-        foreach inst [$block getInsts] {
-            if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL"} {
-                        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-                    }
-                }
-            }
-        }
-        foreach bterm [$block getBTerms] {
-            dict set nets [[$bterm getNet] getName] [$bterm getNet]
-        }
         set count 0
-        dict for {name net} $nets {
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr count
             }
+        }
+        if {$count == 0} {
+            error "detailed routing failed, and not on a diagonal jog"
         }
         puts "wires removed for diagonal jogs: $count"
     }

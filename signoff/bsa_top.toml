@@ -33,6 +33,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
 
+# the AHB-Lite register port and the core meet in a four-phase handshake
+# (Huia-BSA interface, register port): each side's request, acknowledge,
+# ready flag and heartbeat enter two-stage synchronizers, and the words that
+# travel with a request or a response are held until the other side has seen
+# it and are captured under the synchronized handshake
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: only htrans[1] tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and BUSY is taken as IDLE"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_reg", "ack_reg", "core_ready_reg", "heartbeat_reg"]
+reason = "four-phase request and acknowledge, the core's ready flag and its heartbeat, each into the other domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_addr[*]_reg", "req_write_reg", "req_wdata[*]_reg"]
+reason = "request words, held from the request until its acknowledge; the core takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ack_rdata[*]_reg", "ack_error_reg"]
+reason = "response words, held from the acknowledge until the request falls; the port takes them when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice*"]
+modes = ["func"]
+reason = "each slice releases core_rst_n through its own two-stage synchronizer, which the slice's own sign-off run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
