@@ -169,4 +169,34 @@ the stage that measures them has run.
      - --
      - --
      - Top routing
+   * - top-route-4
+     - bsa_top
+     - detailed route: 0 violations after 8 iterations, then antenna diodes and fill
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router)
+     - --
+     - Top routing
+   * - top-signoff-1
+     - bsa_top
+     - full sign-off on the layout from detailed routing: SIGNOFF FAIL
+     - -1.122
+     - -10.85
+     - +0.014 (flat -0.315)
+     - 0
+     - 0
+     - 737,352
+     - Top routing
+   * - top-eco-1
+     - bsa_top
+     - ECO: detailed routing refused extraction's jumpers three times
+     - -0.454 (flow, after repair)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Top routing
 

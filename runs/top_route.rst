@@ -178,3 +178,102 @@ Not finished at the top at the time of this record: detailed routing,
 the ECO, extracted timing at either corner, GDS, the sign-off command
 beyond its function and early checks, flat timing across both levels and
 the flat clock report.
+
+ECO on the routed top
+---------------------
+
+The ECO stage read -1.122 ns of setup in the func mode at the slow corner
+(sign-off's RC) on the routed top, where global route had read -0.008 ns,
+and hold -0.002 ns. The worst path runs from ``u_drain_sequencer.
+pick_onehot[30]`` through the 32-way one-hot select of a 73-bit entry and
+the length increment into ``hdr_word0[15]``; its launch clock arrives at
+3.715 ns and the capture clock, behind the header's clock gate, at
+3.200 ns. Repair with a 0.4 ns margin (106 cells sized up, 2 cloned) left
+-0.454 ns in the flow's own figure, and seven hold buffers mended hold.
+
+Its detailed routing then failed three times: extraction in the same
+session had turned the router's pin patches at off-grid memory, slice and
+port pins into jumpers, which the router refuses (``DRT-1010
+Unsupported non-orthogonal wire``) about twenty at a time. Removing the
+wires of every net with a jumper (1,072) still left nets the router
+named; the stage now also removes the wires of every net on a memory pin,
+a slice pin or a port whenever extraction has left jumpers (1,964 nets in
+all), while the slice, which removes all wires in its ECO, is unchanged
+(a rebuild wrote the same database and views byte for byte). That
+detailed route was still running at the last commit, so the ECO'd top,
+its patch stage and its final reports do not exist yet.
+
+Sign-off on the layout from detailed routing
+--------------------------------------------
+
+So that every miss of the first pass is known, the top's final stage and
+stream were run on the routed database as it left detailed routing (the
+same ``flow/final.tcl`` and ``flow/stream.py``, with ``route.odb`` taken
+as the patched database, in a folder of its own), and ``signoff run`` ran
+whole on it with the top's configuration (run ``top-signoff-1``, 70
+minutes at 6 cores). Verdict lines are in ``excerpts/bsa_top_signoff.txt``,
+the worst paths in ``excerpts/bsa_top_worst_paths.txt``.
+
+.. table:: Top sign-off, layout from detailed routing
+
+   =====================  ======================================================
+   check                  result
+   =====================  ======================================================
+   27 checks              pass: DRC, LVS, routing, antenna, grid, IR drop
+                          (0.38%), power (148.2 mW with the four slices),
+                          clocks (port skew 0.338 ns of 0.5), electrical,
+                          equivalence, RTL match, gate simulation, levels
+                          (the slice's PASS on the same GDS), mutants,
+                          coverage and the rest
+   structure              fail: ``htrans[0]`` unread; now allowed with its
+                          reason, and passes on the same layout
+   crossings              fail: 83 core-to-fabric crossings of the register
+                          port unlisted, and ``core_rst_n`` into the slices'
+                          pins; now listed, and passes on the same layout
+   slack                  fail: setup -1.122 ns (func, slow), 22 endpoints;
+                          hold +0.014 ns at the worst
+   record                 fail: no row for the top in ``signoff.csv``
+   =====================  ======================================================
+
+The ``structure`` and ``crossings`` entries were checked with
+``signoff run --only structure,crossings`` on the same layout, not in a
+whole run. The antenna check notes that the slice's inputs carry no
+antenna data and are not checked; the diodes at every slice edge stand
+for that, and the kit's stricter antenna deck was not run on the top GDS.
+DRC treats the slice and the memories as black boxes (the slice has its
+own clean run), and density was not checked.
+
+The project's own checks on this layout and the final slice
+(``excerpts/flat_checks.txt``):
+
+.. table:: Own checks, layout from detailed routing
+
+   =====================================  =========================================
+   check                                  result
+   =====================================  =========================================
+   flat timing, func, slow                setup -1.122 ns, hold -0.315 ns: fail
+   flat timing, func, fast                setup +2.540 ns, hold -0.152 ns: fail
+   flat timing, shift, slow and fast      setup pass; hold as in func: fail
+   flat clock report, slow                insertion 3.953 ns (pass), skew 1.325
+                                          ns against 0.6: fail
+   flat clock report, fast                insertion 1.704 ns, skew 0.564 ns: pass
+   hold buffers                           slice 2.45%, top 1.68%: pass
+   TopMetal2 spacing (TM2.bR)             46 shapes, none over 5 um: pass
+   scan chains traced                     8 slice chains of 1,217, core chains
+                                          of 2,399, 2,399 and 2,398, fabric
+                                          chain of 114: 17,046 of 17,046 flops
+   =====================================  =========================================
+
+Flat hold fails from slice 0's ``drain_data`` into
+``u_merger.fifos[0].u_fifo.write_data`` (-0.315 ns slow): the slices'
+registers now see core_clk at 2.5 to 3.14 ns (late, slow), the top's
+registers at 2.8 to 3.95 ns, so the top's tree is both late against the
+slices and spread within itself. The top's own spread comes from its gated
+branches, which the tree builder does not balance against the free
+registers (the merger's FIFO rows arrive about 0.5 ns before them, the
+header registers 0.5 ns before the drain sequencer), and from a free
+register tree of 15 levels that spreads 0.48 ns by itself. The Liberty
+view hides all of this from the top's own sign-off, which reads hold at
++0.014 ns. Balancing the gated branches and the slices against the top's
+registers at the clock-tree stage is the next step.
+

@@ -10,7 +10,7 @@ drained to the DMA as 64-bit records. The block is built in IHP SG13G2 at
 sequencer and merger, AHB-Lite register port, two SRAMs) and a hardened
 slice (`bsa_slice`: eight channels, four SRAMs) placed four times.
 
-<img src="runs/bsa_top_place.png" width="560" alt="bsa_top after placement, with the matcher memories at the west of the band">
+<img src="runs/bsa_top_route.png" width="560" alt="bsa_top routed, with the four slices, the matcher memories against the band's edges and the band of top logic between the slice rows">
 
 The documents are in `doc/`: the specification (*Huia-BSA interface* for
 ports, registers and behaviour, *Huia-BSA specification* for structure,
@@ -19,18 +19,47 @@ verification* and the *Design review*.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference
-model and the project's own checks are complete. The slice is routed to
-GDS, and the sign-off command passes every check on it but one:
-electrical limits, with one memory data pin 0.033 ns over its slew limit
-and three registers up to 5 fF over their capacitance limit (listed in
-`signoff/pending`). The top is placed, its clock trees are built and its
-global route has no overflow, but its detailed routing had not finished
-at the last commit, so the top has no GDS, and the top's sign-off run,
-the flat timing across both levels and the flat clock report have not
-run. The figures come from the commit that adds this README text; `runs/`
-holds the record of each run and `runs/signoff.csv` the slice's sign-off
-figures.
+The design is **not signed off**. The RTL is frozen (*Huia-BSA
+specification*, section *RTL freeze*; outline in *Huia-BSA floorplan,
+clocking and power*, section *Sizing*).
+
+- **Slice: SIGNOFF PASS.** `signoff run signoff/bsa_slice.toml` passes all
+  28 checks that apply on the slice that `make` builds from this
+  repository (figures in `runs/signoff.csv`, verdicts in
+  `runs/excerpts/bsa_slice_signoff.txt`).
+- **Top: routed to GDS, SIGNOFF FAIL.** The top has a clean detailed
+  route and a GDS from the team's scripts. Its full sign-off run was made
+  on the layout as it left detailed routing, before the ECO stage (run
+  `top-signoff-1` in `runs/runs.rst`). DRC, LVS, routing, antenna, IR
+  drop, power, clocks, electrical, equivalence, RTL match, gate
+  simulation and levels pass (27 checks). It fails on setup at the slow
+  corner (-1.122 ns on 22 endpoints) and on the record check (no row for
+  the top yet). Structure and crossings failed for want of configuration
+  entries (the register port's crossings, the slices' reset pins,
+  `htrans[0]`); these are now in `signoff/bsa_top.toml`, and both checks
+  pass on the same layout in a run of those two checks alone.
+- The top's ECO stage, which repairs setup on the extracted parasitics,
+  had not finished at the last commit: its first detailed route stopped
+  on extraction's jumpers, and the second, on 1,964 nets, was still
+  running. So `make final` at this commit has not yet been seen to finish
+  for the top, and the top's figures are from the layout before the ECO.
+
+Open, each with its figure (`signoff/pending` holds the sign-off ones):
+
+- top setup -1.122 ns (drain sequencer pick into the header), pending;
+- the top's sign-off figures not yet recorded, pending;
+- flat timing across both levels: hold -0.315 ns slow and -0.152 ns fast
+  from slice 0's drain records into the merger, and the top's setup;
+- flat core-clock skew 1.325 ns at the slow corner against 0.6 ns: the
+  top's gated branches are not balanced against its free registers, and
+  the slices' registers are early against the top's;
+- the top's four-state reset simulation on its netlist and its scan shift
+  simulation were started on the layout before the ECO and had not ended
+  at the last commit; the kit's stricter antenna deck was not run on the
+  top GDS, and DRC density was not checked.
+
+The figures come from the commit that adds this README text, on the flow
+of that commit; `runs/` holds the record of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,22 +68,25 @@ figures.
 | slice cells (synthesis) | estimate 16,000, at most 48,000 | 10,303 | sign-off `size` |
 | top cells without slices (synthesis) | estimate 14,000, at most 42,000 | 19,962 | sign-off `size` |
 | utilization after global placement, slice | 52% | 52.5% | `make place` |
-| utilization after global placement, top | 52% | 50.3% | `make place` |
-| slice setup WNS, slow corner, routed | 0 | +0.062 ns | sign-off, slice |
-| slice hold WNS, worst mode and corner | 0 | +0.032 ns | sign-off, slice |
-| top setup WNS at global route, slow corner | 0 | -0.423 ns, only on the slices' `scan_en` pins in the flow's SDC; -0.03 ns functional | top global route |
-| core-clock insertion delay, flat | at most 5.1 ns | slice alone 1.44 to 1.76 ns; top registers 3.16 ns and slices 3.14 ns at their pins (placement estimate); flat not measured | slice final, top clock tree |
-| core-clock skew, both levels | at most 0.6 ns | slice alone 0.32 ns; flat not measured | sign-off, slice |
-| hold buffers | under 10% of cell area | slice 2.46% | `make check-hold-buffers` |
-| static IR drop per rail | 1.5% slice, 1.5% top | slice 0.15%; top not run | sign-off, slice |
-| slice DRC, LVS, antenna, routing | clean | clean | sign-off, slice |
-| slice power at the workload | | 31.0 mW | sign-off, slice |
-| line and branch coverage | 90% | passed at both levels | sign-off `coverage` |
+| utilization after global placement, top | 52% | 50.3% (short, reported) | `make place` |
+| slice setup WNS, slow corner | 0 | +0.061 ns | slice sign-off |
+| slice hold WNS, worst mode and corner | 0 | +0.032 ns | slice sign-off |
+| slice electrical (slew, capacitance, fanout) | Liberty limits | pass, worst memory input slew 0.489 of 0.595 ns | slice sign-off |
+| top setup WNS, slow corner | 0 | -1.122 ns, 22 endpoints (pending) | top sign-off, run `top-signoff-1` |
+| top hold WNS, worst mode and corner | 0 | +0.014 ns with the slice's Liberty view; flat across both levels -0.315 ns | top sign-off, run `top-signoff-1` |
+| core-clock insertion delay, flat | at most 5.1 ns | 3.953 ns slow, 1.704 ns fast | `make check-clock-report` on `slice-patch` and `top-signoff-1` |
+| core-clock skew, flat, both levels | at most 0.6 ns | 1.325 ns slow (fail), 0.564 ns fast | `make check-clock-report` on `slice-patch` and `top-signoff-1` |
+| hold buffers | under 10% of cell area | slice 2.45%, top 1.68% | `make check-hold-buffers` |
+| static IR drop per rail | 1.5% slice, 1.5% top | slice 0.15%; top 0.38% | sign-off, both levels |
+| DRC, LVS, antenna, routing | clean | slice clean; top DRC, LVS, routing clean; antenna clean where checked (the slice's inputs carry no antenna data) | sign-off, both levels |
+| power at the workload | | slice 31.0 mW; top 148.2 mW with the four slices | sign-off, both levels |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; passed at the top | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | passed at both levels | sign-off `mutants` |
 
-The top's utilization after global placement is 50.3%, short of 52%,
-because the outline was fixed from an earlier netlist whose placed cell
-area was larger. It is reported as it is, not padded.
+The top's utilization after global placement is 50.3%, short of 52%: its
+width is fixed by the slices and the channels and its height by the 3:2
+outline (the floorplan document gives the derivation). It is reported as
+it is, not padded.
 
 ## Running
 
@@ -68,14 +100,17 @@ constraint checks on the placed slice and the synthesized top, the
 floorplan check with its bad input, and the four-state reset simulation
 with its bad input.
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make eco` and `make final` take both levels through each stage (the
+Other targets: `make synth`, `make place`, `make cts`, `make grt`,
+`make route`, `make eco`, `make patch` and `make final` take both levels
+through each stage (the
 slice first, since the top uses its views), `make bsa_slice-views` writes
 the slice abstract, and `make check-own` runs the project's own checks
 (flat timing across both levels, the flat clock report, hold-buffer
 share, TopMetal2 spacing, scan shift through every chain, utilization
 and the four-state reset simulation), `make check-own-bad` shows each of
-them failing on its bad input.
+them failing on its bad input. `make signoff` builds both levels to GDS,
+runs the sign-off command on each and then the project's own checks, and
+`make handoff` collects the hand-off views.
 
 ## Tools
 
