@@ -98,13 +98,16 @@ proc remove_changed_wires {before} {
 }
 
 # wires that extraction rewrote: it turns the router's pin patches at
-# off-grid memory, slice and port pins into short jumpers, which the router
-# can't read back (DRT-1010, non-orthogonal wire). Such nets lose their
-# wires and are routed again.
+# off-grid memory, slice and port pins into short jumpers and jogs, which
+# the router can't read back (DRT-1010, non-orthogonal wire), and names
+# only about twenty of them in each attempt. Where extraction has left
+# jumpers, every net with one, and every net on a memory pin, a slice pin or
+# a port, loses its wires and is routed again.
 proc remove_extraction_jogs {} {
+    set block [ord::get_db_block]
+    set nets {}
     set decoder [odb::dbWireDecoder]
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             continue
@@ -112,22 +115,43 @@ proc remove_extraction_jogs {} {
         $decoder begin $wire
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             if {$op == $odb::dbWireDecoder_SHORT} {
-                odb::dbWire_destroy $wire
-                incr count
+                dict set nets $net 1
                 break
             }
+        }
+    }
+    if {![dict size $nets]} {
+        return 0
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set nets [$iterm getNet] 1
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        dict set nets [$bterm getNet] 1
+    }
+    set count 0
+    foreach net [dict keys $nets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
         }
     }
     return $count
 }
 
-# detailed routing of a routed database, after the wires with extraction's
-# jumpers are removed; a net that the router still names for a diagonal jog
-# loses its wires too, and routing starts again.
+# detailed routing of a routed database, after those wires are removed; a
+# net that the router still names for a diagonal jog loses its wires too,
+# and routing starts again.
 proc route_again {drc} {
     set block [ord::get_db_block]
     puts "wires removed for extraction's jumpers: [remove_extraction_jogs]"
-    for {set attempt 0} {$attempt < 3} {incr attempt} {
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
         # errors are caught inside and left in the log
         with_output_to_variable log [list detailed_route -output_drc $drc -verbose 1]
         puts $log
@@ -150,7 +174,7 @@ proc route_again {drc} {
         }
         puts "wires removed for diagonal jogs: $count"
     }
-    error "detailed routing failed three times"
+    error "detailed routing failed five times"
 }
 
 # detailed routing, then the antennas that it left, each round followed by
