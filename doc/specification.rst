@@ -234,7 +234,11 @@ clocking and power*, section *Sizing*.
 
 At the freeze, every check of the sign-off command's function group
 passes at both levels (lock, design, bench, coverage with 90% of lines
-and branches, mutants), and the results of the first full layout pass
-called for no change to the RTL: the layout misses found there were
-mended in the floorplan and the flow.
+and branches, mutants). The first full layout pass called for no change
+to the RTL that the layout could not make first: its misses at the top
+(setup on the drain sequencer's path from the pick into the header,
+flat hold from the slices into the merger, flat clock skew) come with a
+clock tree that does not balance the clock-gated registers against the
+others, and go to the clock tree and the ECO. If one remains after them,
+it is the reason for an RTL change under the rule above.
 

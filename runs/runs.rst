@@ -199,4 +199,14 @@ the stage that measures them has run.
      - --
      - --
      - Top routing
+   * - top-eco-2
+     - bsa_top
+     - ECO: 1,964 nets rerouted; DRT-0206 checkConnectivity, 4,593 nets open
+     - -0.454 (flow, after repair)
+     - --
+     - --
+     - --
+     - 758 (router, iteration 3)
+     - --
+     - Top routing
 

@@ -195,13 +195,19 @@ Its detailed routing then failed three times: extraction in the same
 session had turned the router's pin patches at off-grid memory, slice and
 port pins into jumpers, which the router refuses (``DRT-1010
 Unsupported non-orthogonal wire``) about twenty at a time. Removing the
-wires of every net with a jumper (1,072) still left nets the router
-named; the stage now also removes the wires of every net on a memory pin,
-a slice pin or a port whenever extraction has left jumpers (1,964 nets in
-all), while the slice, which removes all wires in its ECO, is unchanged
-(a rebuild wrote the same database and views byte for byte). That
-detailed route was still running at the last commit, so the ECO'd top,
-its patch stage and its final reports do not exist yet.
+wires of every net with a jumper (1,072) still left nets that the router
+named, all at memory, slice and port pins. The stage then also removed
+the wires of every net on such a pin (1,964 nets with the 1,344 that the
+repair changed). That run (61 minutes) failed another way: detailed
+routing started from 418,165 violations, stopped after its fourth
+iteration at 758 and ended with ``DRT-0206 checkConnectivity error``,
+4,593 nets with pins it had not reached. The slice is unchanged by either
+change (a rebuild wrote the same database and views byte for byte), but
+the top's ECO stage does not finish, so ``make final`` stops there for the
+top. The next attempt keeps extraction out of the session that edits and
+routes, as the patch stage already does: the ECO reads the parasitics
+that a session of its own wrote, so no jumper arises and only the nets
+that the repair touched are routed again.
 
 Sign-off on the layout from detailed routing
 --------------------------------------------
@@ -259,9 +265,12 @@ The project's own checks on this layout and the final slice
    flat clock report, fast                insertion 1.704 ns, skew 0.564 ns: pass
    hold buffers                           slice 2.45%, top 1.68%: pass
    TopMetal2 spacing (TM2.bR)             46 shapes, none over 5 um: pass
-   scan chains traced                     8 slice chains of 1,217, core chains
+   scan shift, every chain                8 slice chains of 1,217, core chains
                                           of 2,399, 2,399 and 2,398, fabric
-                                          chain of 114: 17,046 of 17,046 flops
+                                          chain of 114 (17,046 of 17,046 flops),
+                                          0 wrong bits: pass
+   four-state reset, both netlists        no control output unknown: pass
+   utilization after global placement     slice 52.5% (pass), top 50.3%: fail
    =====================================  =========================================
 
 Flat hold fails from slice 0's ``drain_data`` into

@@ -38,14 +38,17 @@ clocking and power*, section *Sizing*).
   entries (the register port's crossings, the slices' reset pins,
   `htrans[0]`); these are now in `signoff/bsa_top.toml`, and both checks
   pass on the same layout in a run of those two checks alone.
-- The top's ECO stage, which repairs setup on the extracted parasitics,
-  had not finished at the last commit: its first detailed route stopped
-  on extraction's jumpers, and the second, on 1,964 nets, was still
-  running. So `make final` at this commit has not yet been seen to finish
-  for the top, and the top's figures are from the layout before the ECO.
+- **The top's ECO stage fails**, so `make final` stops there for the
+  top. Extraction in the session that routes turned the router's pin
+  patches into jumpers that it refuses (DRT-1010); removing those nets'
+  wires and every memory-, slice- and port-pin net's (1,964 nets) led to a
+  detailed route that ended with 4,593 nets open (DRT-0206). The top's
+  figures are therefore from the layout before the ECO (`runs/top_route.rst`).
 
 Open, each with its figure (`signoff/pending` holds the sign-off ones):
 
+- the top's ECO stage (above): the next step reads parasitics that a
+  session of its own extracted, as the patch stage does;
 - top setup -1.122 ns (drain sequencer pick into the header), pending;
 - the top's sign-off figures not yet recorded, pending;
 - flat timing across both levels: hold -0.315 ns slow and -0.152 ns fast
@@ -53,13 +56,22 @@ Open, each with its figure (`signoff/pending` holds the sign-off ones):
 - flat core-clock skew 1.325 ns at the slow corner against 0.6 ns: the
   top's gated branches are not balanced against its free registers, and
   the slices' registers are early against the top's;
-- the top's four-state reset simulation on its netlist and its scan shift
-  simulation were started on the layout before the ECO and had not ended
-  at the last commit; the kit's stricter antenna deck was not run on the
-  top GDS, and DRC density was not checked.
+- the top's utilization after global placement, 50.3% against 52%
+  (`make check-utilization` fails on it);
+- the kit's stricter antenna deck was not run on the top GDS, and DRC
+  density was not checked at either level.
 
-The figures come from the commit that adds this README text, on the flow
-of that commit; `runs/` holds the record of each run.
+On the same layouts the other own checks pass: hold buffers (slice 2.45%,
+top 1.68%), TopMetal2 spacing, scan shift through all twelve top chains
+and both slice chains (0 wrong bits), and the four-state reset
+simulation on the RTL and on both levels' netlists
+(`runs/excerpts/flat_checks.txt`).
+
+The figures come from the commit that adds this README text. The slice's
+come from its full build with this commit's flow; the top's from its
+stages up to detailed routing, whose scripts are unchanged since commit
+d8d750a, and from `flow/final.tcl` and `flow/stream.py` run on that
+routed database. `runs/` holds the record of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
