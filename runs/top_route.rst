@@ -209,6 +209,18 @@ routes, as the patch stage already does: the ECO reads the parasitics
 that a session of its own wrote, so no jumper arises and only the nets
 that the repair touched are routed again.
 
+A trial of that next step ran in a separate folder after the last flow
+change: the same ``route.odb``, the same repair, and the parasitics read
+from the SPEF files that the failed ECO's extraction had written, in
+place of extraction in the session. Repair gave the same figures
+(-0.454 ns in the flow, 106 cells sized up, 7 hold buffers); no jumper
+arose, only the 1,344 nets that the repair changed lost their wires, and
+detailed routing went 2,595, 2,157, 355, 81, 1, 1, 0 violations over its
+iterations (about 30 minutes) with no DRT-1010 and no open net. Its
+antenna round (16 nets) was still routing at the last commit, so the
+trial has no patched or final database and no timing after routing. The
+committed ECO stage does not yet read its parasitics that way.
+
 Sign-off on the layout from detailed routing
 --------------------------------------------
 
