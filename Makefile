@@ -131,6 +131,7 @@ build/$(1)/eco.hash: build/$(1)/route.hash FORCE
 	$$(call stamp,$$@,build/$(1)/route.hash flow/setup.tcl flow/eco_procs.tcl flow/eco.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
+	$(if $(filter bsa_top,$(1)),$$(call openroad,$(1),flow/eco.tcl,eco_extract,PHASE=extract))
 	$$(call openroad,$(1),flow/eco.tcl,eco)
 	@cat build/$(1)/reports/eco.txt
 

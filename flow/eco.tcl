@@ -6,11 +6,28 @@ set block [ord::get_db_block]
 file mkdir $out/reports
 source flow/eco_procs.tcl
 
+# extracted parasitics of the routed design. Extraction rewrites the
+# router's patches at off-grid memory, slice and port pins as jumpers that
+# the router can't read back (DRT-1010). The slice destroys every wire
+# before it routes again, so it extracts in this session; the top keeps its
+# wires, so it extracts in a session of its own (PHASE=extract), which
+# writes the parasitics and no database, and this session reads them.
+if {$level eq "bsa_top" && [info exists ::env(PHASE)] && $::env(PHASE) eq "extract"} {
+    extract_corners $out/route
+    exit
+}
+
 # global routes for the parasitics of nets that the repair changes, and the
 # extracted parasitics of the routed design for all others
 routing_resources
 global_route -congestion_iterations 50
-extract_corners $out/route
+if {$level eq "bsa_top"} {
+    foreach corner $corners {
+        read_spef -corner $corner $out/route_$corner.spef
+    }
+} else {
+    extract_corners $out/route
+}
 
 # timing judged as sign-off's modes hold the test ports: low in function,
 # high in shift. The flow's own constraints leave them free, which times the
