@@ -101,6 +101,9 @@ check-own-bad: $(CHECKS)/models/sg13g2_stdcell.v check-reset-x-bad
 	! $(flat_inputs) CORNER=slow MODE=func CASE=tests/cases/flat_timing_bad.tcl REPORT=$(CHECKS)/bad/flat_timing.txt \
 		sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/bad/flat_timing.log 2>&1
 	grep -E "^func  slow setup .*FAIL" $(CHECKS)/bad/flat_timing.log
+	! $(flat_inputs) CORNER=slow MODE=func PARASITICS_CASE=tests/cases/flat_parasitics_bad.tcl REPORT=$(CHECKS)/bad/flat_parasitics.txt \
+		sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/bad/flat_parasitics.log 2>&1
+	grep -E "^parasitics: .* [1-9][0-9]* partially unannotated" $(CHECKS)/bad/flat_parasitics.log
 	! $(flat_inputs) CORNER=slow CASE=tests/cases/clock_report_bad.tcl REPORT=$(CHECKS)/bad/clock_report.txt \
 		sta -no_init -exit scripts/clock_report.tcl > $(CHECKS)/bad/clock_report.log 2>&1
 	grep -E "^slow .*FAIL" $(CHECKS)/bad/clock_report.log

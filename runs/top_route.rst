@@ -298,3 +298,9 @@ view hides all of this from the top's own sign-off, which reads hold at
 +0.014 ns. Balancing the gated branches and the slices against the top's
 registers at the clock-tree stage is the next step.
 
+Correction (see ``top_clock.rst``): the flat scripts of this record read
+the top's parasitics after the slices', which dropped the slices' part of
+every net across a slice edge. Read in the right order, the same layouts
+give flat hold +0.143 ns (slow) and +0.014 ns (fast) and a slow-corner
+skew of 1.018 ns; the flat hold misses above came from the script.
+
