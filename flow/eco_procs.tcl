@@ -28,22 +28,24 @@ proc violating_drivers {} {
     return [lsort -unique $drivers]
 }
 
-# each driver sized up one step; one with no larger cell (a delay cell) gets
-# a buffer in front of its loads, named PREFIX_buffer_N and PREFIX_net_N with
-# N counted in the caller's variable COUNTER. Each change is written to
-# CHANNEL, and the changed cells are returned.
+# each driver sized up one step; one with no larger cell (a delay cell, or
+# a memory's output) gets a buffer in front of its loads, named
+# PREFIX_buffer_N and PREFIX_net_N with N counted in the caller's variable
+# COUNTER. Each change is written to CHANNEL, and the changed cells are
+# returned.
 proc size_up {drivers prefix counter channel} {
     upvar 1 $counter count
     set changed {}
     foreach driver $drivers {
         set pin [find_pin $driver]
         set cell [get_cells -of_objects $pin]
-        regexp {^(.*)_([0-9]+)$} [get_property $cell ref_name] -> base size
         set larger {}
-        foreach step {2 4 8 16} {
-            if {$step > $size && [llength [get_lib_cells -quiet */${base}_$step]]} {
-                set larger ${base}_$step
-                break
+        if {[regexp {^(.*)_([0-9]+)$} [get_property $cell ref_name] -> base size]} {
+            foreach step {2 4 8 16} {
+                if {$step > $size && [llength [get_lib_cells -quiet */${base}_$step]]} {
+                    set larger ${base}_$step
+                    break
+                }
             }
         }
         if {$larger ne ""} {
