@@ -286,29 +286,48 @@ then gets a buffer beside its pin, fed from the nearest net one level above
 the leaf buffers that has room and no clock gate upstream, so a memory is
 clocked with its registers.
 
-The top balances its own registers against the slices' by buffers of one
-type at the hub, added on whichever side is early until the two means are
-within half a buffer. The slices' registers sit the slice's own insertion
-delay behind their pins, and that delay is read from the slice's slow
-timing view, so the top balances against the routed slice.
+The tree builder puts the top's clock gates on a tree of their own, as
+sinks level with the registers' leaf buffers, so without help a gated
+register arrives a gate and a short subtree before the free registers
+(0.3 to 0.55 ns on the first routed top). After the tree is built, the
+top's registers are grouped by the clock gate above them. Buffers go in
+front of the gates' tree while the latest gate stays short of the free
+registers' mean, and then one ``sg13g2_buf_4`` in front of each gate whose
+registers are more than 0.06 ns early, until none is. The groups' means
+are written to ``reports/clock_groups.txt``.
+
+The top then balances its own registers against the slices' by buffers of
+one type at the hub, added on whichever side is early until the two means
+are within half a buffer. The slices' registers sit the slice's own
+insertion delay behind their pins, read from the slice's slow timing view
+as the midpoint of its earliest and latest register, so the top balances
+against the routed slice.
 
 .. table:: Clock tree, slow corner
 
    ==================================  ==================================
    figure                              value
    ==================================  ==================================
-   slice insertion, pin to sinks       1.44 to 1.76 ns, mean 1.63 ns
-   slice sinks spread                  0.32 ns (0.13 ns fast)
+   slice insertion, pin to sinks       1.14 to 1.46 ns, mean 1.33 ns
+   slice sinks spread                  0.32 ns
    slice sinks                         2,442, memories included
    top trunk                           9 buffers over 2,182 um
-   top registers, mean (placement)     3.16 ns
-   slice registers, mean (placement)   3.14 ns, after 1 buffer a branch
+   top registers, mean (placement)     3.36 ns; gate groups 3.46 to 3.62
+                                       ns late against free registers at
+                                       3.52 ns, after 110 buffers in
+                                       front of gates
+   slice registers, mean (placement)   3.36 ns, after 5 buffers a branch
+   after routing (run top-route-5)     free registers 3.41 to 3.77 ns
+                                       late, mean 3.59 ns; gate groups
+                                       3.39 to 3.75 ns; slice pins 2.12
+                                       to 2.15 ns
    ==================================  ==================================
 
-Insertion delays are the mean of the early and late arrival with the 5%
-derates. The slice figures come from extracted parasitics, the top figures
-from placement estimates after the tree, with the slice's registers taken as
-its pin arrival plus the slice view's clock tree path.
+The slice figures are the slice's timing view and its registers alone
+(no derates); the top's means are the mean of the early and late arrival
+with the 5% derates, from placement estimates after the tree, with the
+slice's registers taken as its pin arrival plus the midpoint of the view's
+clock tree paths. Late figures are the late arrival with the derate.
 
 
 Port budgets

@@ -27,7 +27,11 @@ SDC                               ``constraints/``, by mode (``func``, ``shift``
 
 The slice views are built from the routed slice and used by the top. A
 chip that times the block flat reads both netlists and both sets of
-parasitics, with the slice's SPEF once per instance.
+parasitics: the top's SPEF first, then the slice's SPEF once per instance
+(``read_spef -path``). In that order each net across a slice edge joins
+the top's part and the slice's part; read the other way round, OpenSTA
+keeps only the top's part of those 828 nets, and ``report_parasitic_annotation``
+shows them as partially unannotated.
 
 
 Clocks and resets

@@ -210,3 +210,33 @@ the stage that measures them has run.
      - --
      - Top routing
 
+   * - top-eco-3
+     - bsa_top
+     - ECO with parasitics from its own extraction session, on the layout of top-route-4: 1,344 changed nets routed to 0 violations (29 minutes), two antenna rounds (16 nets, 27 diodes; 3 nets, 6 diodes); stopped in the second round's routing when the new clock tree superseded this layout
+     - -0.454 (flow, after repair)
+     - --
+     - --
+     - --
+     - 0 (router, after the repair)
+     - --
+     - Top clock balance
+   * - top-cts-2
+     - bsa_top
+     - clock tree with gated branches balanced (110 buffers in front of gates, 5 more a slice branch), global route
+     - 0.000 (global route, after repair)
+     - 0.000
+     - +0.013 (global route)
+     - 0
+     - --
+     - --
+     - Top clock balance
+   * - top-route-5
+     - bsa_top
+     - detailed route of top-cts-2: 0 violations after 9 iterations (24,553 to 0), one antenna round, fill; 48 minutes
+     - -1.049 (extracted, before the ECO)
+     - --
+     - -0.032 (flow, before the ECO)
+     - 0
+     - 0 (router)
+     - --
+     - Top clock balance
