@@ -34,4 +34,8 @@ empty = [cell.name for cell in stream.each_cell() if cell.is_empty() and not re.
 orphans = [cell.name for cell in stream.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if empty or orphans:
     raise RuntimeError("cells without layout: %s, orphans: %s" % (empty, orphans))
-stream.write(target)
+# no dates in the stream, so that the same layout gives the same bytes and
+# a stream written again still matches the one that was signed off
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+stream.write(target, save)
