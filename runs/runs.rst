@@ -240,3 +240,33 @@ the stage that measures them has run.
      - 0 (router)
      - --
      - Top clock balance
+   * - top-final-1
+     - bsa_top
+     - ``make final``: ECO with its own extraction session (1,158 nets rerouted to 0 violations, one antenna round), patch (no driver in its margins), final, GDS
+     - -0.639
+     - -2.685
+     - -0.014 (flow, fast, test ports free)
+     - 0
+     - 0 (router)
+     - 735,097
+     - Top clock balance
+   * - slice-signoff-2
+     - bsa_slice
+     - full sign-off on the slice rebuilt byte for byte and streamed without dates: SIGNOFF PASS (28 checks)
+     - +0.061
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 263,413
+     - Top clock balance
+   * - top-signoff-2
+     - bsa_top
+     - full sign-off on the layout of top-final-1: SIGNOFF OPEN, 29 checks pass, slack open (setup 6 endpoints, hold 1); recorded in signoff.csv
+     - -0.639
+     - -2.685
+     - -0.003 (fast); flat the same
+     - 0
+     - 0
+     - 735,097
+     - Top clock balance

@@ -139,3 +139,104 @@ as follows:
 So the flat hold misses of the earlier record came from the script, not
 from the layout, and the slices' clocks arrive later than it showed. The
 setup miss and the slow-corner skew stand.
+
+Through the ECO to sign-off
+---------------------------
+
+The new tree's top was routed (run ``top-route-5``: 24,553 violations to
+0 in 9 iterations, one antenna round, 48 minutes) and then taken by
+``make final`` through the ECO, whose parasitics now come from an
+extraction session of its own (run ``top-final-1``):
+
+- extracted before the ECO: setup -1.049 ns, hold -0.032 ns (the flow's
+  judgement in sign-off's modes), four electrical misses, two of them
+  matcher memory outputs at 0.07 of 0.06 pF, which stopped the first
+  attempt (``size_up`` read every driver as a kit cell) and now get a
+  buffer each;
+- repair: 101 cells sized up, 9 buffers for slew and fanout, 13 hold
+  buffers; rebuffering on the setup path was refused 81 times
+  (``RSZ-0075 makeBufferedNet failed``) and the repair stopped with
+  ``RSZ-0062 Unable to repair all setup violations``;
+- routing: the 1,158 changed nets lost their wires and were routed to 0
+  violations in 30 minutes with no DRT-1010, then one antenna round (14
+  nets, 16 diodes) to 0;
+- patch: no driver within its margins; final timing in the flow: setup
+  -0.639 ns slow, hold -0.014 ns fast (test ports free).
+
+The same ECO on the earlier layout (run ``top-eco-3``) also routed its
+1,344 changed nets to 0 violations; it was stopped in its second antenna
+round once this tree had superseded that layout.
+
+The header path is the one that fails setup, and clock balance no longer
+explains it: the launch register sits at 3.73 ns and the header register
+at 3.22 ns with the derates (about 0.16 ns apart before them), and the
+path from the launch clock pin to the header register's input takes
+7.05 ns of the 7.353 ns cycle. It is a 32-way one-hot select of a 73-bit
+entry spread over the drain sequencer's 2,336 entry registers, with
+repeater chains on its long wires, followed by the length increment. The
+ECO can only size its cells. The cure is in the RTL (the header captured
+a cycle later, or the selected entry registered), which the RTL freeze
+allows with this report as its reason; it was not made in this run.
+
+Re-streaming the byte-identical slice for this build changed 1,872 bytes
+of its GDS, all dates, and the top's LVS then found no sign-off of the
+slice GDS it was given (``error inside/bsa_slice: nothing shows that this
+macro is clean``). ``flow/stream.py`` now writes no dates, so a stream
+written again is the same file, and the slice was signed off again on it
+(run ``slice-signoff-2``, PASS, 28 checks, same figures).
+
+.. table:: Top sign-off, run top-signoff-2 (``runs/excerpts/bsa_top_signoff.txt``)
+
+   =====================  ======================================================
+   check                  result
+   =====================  ======================================================
+   29 checks              pass: DRC, LVS, routing, antenna, grid, IR drop
+                          (0.37%), power (148.8 mW with the four slices),
+                          clocks (clock skew 0.386 ns, port skew 0.118 ns),
+                          electrical, equivalence, RTL match, gate
+                          simulation, structure, crossings, levels, mutants,
+                          coverage (98.7% lines, 98.5% branches) and the rest
+   slack                  open: setup -0.639 ns (func, slow; 6 endpoints,
+                          all ``hdr_word0``), hold -0.003 ns (func, fast;
+                          ``hwdata[2]`` into ``req_wdata[2]_reg``); both in
+                          ``signoff/pending``
+   record                 the figures written to ``runs/signoff.csv``
+   =====================  ======================================================
+
+.. table:: Own checks on the layouts of slice-signoff-2 and top-signoff-2
+
+   =====================================  =========================================
+   check                                  result
+   =====================================  =========================================
+   flat timing, func, slow                setup -0.639 ns: fail; hold +0.143 ns
+   flat timing, func, fast                setup +2.497 ns; hold -0.003 ns: fail
+   flat timing, shift, slow and fast      setup +0.807 / +4.966 ns, hold +0.198
+                                          / +0.050 ns: pass
+   flat clock report, slow                insertion 3.835 ns (pass), skew 0.625
+                                          ns against 0.6: fail (slices 0.424 ns
+                                          each, top 0.580 ns)
+   flat clock report, fast                insertion 1.648 ns, skew 0.264 ns: pass
+   hold buffers                           slice 2.45%, top 1.05%: pass
+   TopMetal2 spacing (TM2.bR)             pass
+   scan shift, every chain                17,046 of 17,046 flops, 0 wrong bits:
+                                          pass
+   four-state reset, RTL and netlists     pass
+   utilization after global placement     slice 52.5% (pass), top 50.3%: fail
+   =====================================  =========================================
+
+Probes, run outside the flow on the same GDS (their figures are not the
+sign-off command's):
+
+- the kit's density deck: Activ 36.9% and GatPoly 20.0% pass; Metal1
+  32.1%, Metal2 21.4%, Metal3 28.8%, Metal4 20.4%, Metal5 9.9% (minimum
+  35%), TopMetal1 9.7% and TopMetal2 10.5% (minimum 25%) fail at the top,
+  and the slice fails the same layers (Metal1 32.9%, Metal5 8.5%,
+  TopMetal2 0%). No metal fill is inserted at either level.
+- the kit's antenna deck with a diode counted only where it joins the net
+  below the layer checked, as the sign-off command's help (topic
+  closing, IHP SG13G2) gives it:
+  Metal3 6 markers (worst 211.9), cumulative Metal4 and above 34 markers,
+  24 over 220 (worst 886.4 at 1368.7, 1159.2 um), against 200. The same
+  deck on the layout of top-signoff-1 gave a worst of 716.0. The sign-off
+  command's antenna check passes both layouts; the kit's deck as shipped
+  was not run on them.

@@ -10,7 +10,7 @@ drained to the DMA as 64-bit records. The block is built in IHP SG13G2 at
 sequencer and merger, AHB-Lite register port, two SRAMs) and a hardened
 slice (`bsa_slice`: eight channels, four SRAMs) placed four times.
 
-<img src="runs/bsa_top_route.png" width="560" alt="bsa_top routed, with the four slices, the matcher memories against the band's edges and the band of top logic between the slice rows">
+<img src="runs/bsa_top_final.png" width="560" alt="bsa_top routed, with the four slices, the matcher memories against the band's edges and the band of top logic between the slice rows">
 
 The documents are in `doc/`: the specification (*Huia-BSA interface* for
 ports, registers and behaviour, *Huia-BSA specification* for structure,
@@ -25,74 +25,78 @@ clocking and power*, section *Sizing*).
 
 - **Slice: SIGNOFF PASS.** `signoff run signoff/bsa_slice.toml` passes all
   28 checks that apply on the slice that `make` builds from this
-  repository (figures in `runs/signoff.csv`, verdicts in
-  `runs/excerpts/bsa_slice_signoff.txt`).
-- **Top: routed to GDS, SIGNOFF FAIL.** The top has a clean detailed
-  route and a GDS from the team's scripts. Its full sign-off run was made
-  on the layout as it left detailed routing, before the ECO stage (run
-  `top-signoff-1` in `runs/runs.rst`). DRC, LVS, routing, antenna, IR
-  drop, power, clocks, electrical, equivalence, RTL match, gate
-  simulation and levels pass (27 checks). It fails on setup at the slow
-  corner (-1.122 ns on 22 endpoints) and on the record check (no row for
-  the top yet). Structure and crossings failed for want of configuration
-  entries (the register port's crossings, the slices' reset pins,
-  `htrans[0]`); these are now in `signoff/bsa_top.toml`, and both checks
-  pass on the same layout in a run of those two checks alone.
-- **The top's ECO stage fails**, so `make final` stops there for the
-  top. Extraction in the session that routes turned the router's pin
-  patches into jumpers that it refuses (DRT-1010); removing those nets'
-  wires and every memory-, slice- and port-pin net's (1,964 nets) led to a
-  detailed route that ended with 4,593 nets open (DRT-0206). The top's
-  figures are therefore from the layout before the ECO (`runs/top_route.rst`).
+  repository (run `slice-signoff-2`, figures in `runs/signoff.csv`,
+  verdicts in `runs/excerpts/bsa_slice_signoff.txt`).
+- **Top: SIGNOFF OPEN, on timing only.** `make final` now takes
+  the top through its ECO to GDS (run `top-final-1`), and the full
+  sign-off run on that layout (run `top-signoff-2`) is recorded in
+  `runs/signoff.csv`. The command gives SIGNOFF OPEN: 29 checks pass,
+  DRC, LVS, routing, antenna, grid, IR drop (0.37%), power (148.8 mW
+  with the four slices), clocks, electrical, equivalence, RTL match, gate
+  simulation, levels, mutants and coverage among them, and the only open
+  check is slack, whose two misses stand in `signoff/pending` (below).
+- The top's clock tree now balances its gated branches against its free
+  registers and the slices against both (`runs/top_clock.rst`): flat
+  skew at the slow corner fell from 1.018 to 0.625 ns.
+- The project's flat scripts had read the top's parasitics after the
+  slices', which dropped the slices' part of every net across a slice
+  edge; they now read the top first and fail on a driven net without
+  parasitics. The flat hold misses of the first pass came from that.
 
 Open, each with its figure (`signoff/pending` holds the sign-off ones):
 
-- the top's ECO stage (above): the next step reads parasitics that a
-  session of its own extracted, as the patch stage does;
-- top setup -1.122 ns (drain sequencer pick into the header), pending;
-- the top's sign-off figures not yet recorded, pending;
-- flat timing across both levels: hold -0.315 ns slow and -0.152 ns fast
-  from slice 0's drain records into the merger, and the top's setup;
-- flat core-clock skew 1.325 ns at the slow corner against 0.6 ns: the
-  top's gated branches are not balanced against its free registers, and
-  the slices' registers are early against the top's;
+- top setup -0.639 ns at the slow corner on 6 endpoints, all
+  `hdr_word0` bits after the drain sequencer's one-hot select: the data
+  path from the launch register's clock pin to the header register's
+  input takes 7.05 ns of the 7.353 ns cycle, before 0.22 ns of
+  uncertainty and 0.36 ns of setup time, so the cure is in the RTL
+  (capture the header a cycle later, or register the selected entry);
+  the ECO can only size cells on it, and its rebuffering is refused
+  (RSZ-0075);
+- top hold -0.003 ns at the fast corner on one endpoint,
+  `hwdata[2]` into `req_wdata[2]_reg`, left by the ECO's routing;
+- flat core-clock skew 0.625 ns at the slow corner against 0.6 ns (0.264 ns
+  fast): the slices' own spread is 0.424 ns and the top's 0.580 ns;
 - the top's utilization after global placement, 50.3% against 52%
   (`make check-utilization` fails on it);
-- the kit's stricter antenna deck was not run on the top GDS, and DRC
-  density was not checked at either level.
+- metal density: the kit's density deck, run on both GDS as a probe,
+  finds Metal1 to TopMetal2 under their minimums at both levels (top:
+  Metal1 32.1%, Metal2 21.4%, Metal3 28.8%, Metal4 20.4%, Metal5 9.9% of
+  35%; TopMetal1 9.7%, TopMetal2 10.5% of 25%), since no metal fill is
+  inserted; the sign-off command's DRC does not check density;
+- antennas: the kit's antenna deck made stricter (a diode counts only
+  where it joins the net below the layer checked), run on the top GDS as
+  a probe, marks 34 gates at the cumulative Metal4 ratio, 24 of them over
+  220 (worst 886, against 200); the sign-off command's antenna check
+  passes, and the kit's deck as shipped was not run.
 
-On the same layouts the other own checks pass: hold buffers (slice 2.45%,
-top 1.68%), TopMetal2 spacing, scan shift through all twelve top chains
-and both slice chains (0 wrong bits), and the four-state reset
-simulation on the RTL and on both levels' netlists
-(`runs/excerpts/flat_checks.txt`).
-
-The figures come from the commit that adds this README text. The slice's
-come from its full build with this commit's flow; the top's from its
-stages up to detailed routing, whose scripts are unchanged since commit
-d8d750a, and from `flow/final.tcl` and `flow/stream.py` run on that
-routed database. `runs/` holds the record of each run.
+The figures come from the commit that adds this README text: the slice's
+and the top's from `make final` with this commit's flow (the slice
+rebuilt byte for byte, its GDS streamed again without dates), and the own
+checks from `make check-own` on the sign-off command's netlists and
+parasitics of those layouts (`runs/excerpts/flat_checks.txt`). `runs/`
+holds the record of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, RTL and slice netlists |
 | pulses lost in the workload | 0 | 0 | bench `workload` |
 | slice cells (synthesis) | estimate 16,000, at most 48,000 | 10,303 | sign-off `size` |
-| top cells without slices (synthesis) | estimate 14,000, at most 42,000 | 19,962 | sign-off `size` |
+| top cells without slices (synthesis) | estimate 14,000, at most 42,000 | 20,048 | sign-off `size`, run `top-signoff-2` |
 | utilization after global placement, slice | 52% | 52.5% | `make place` |
 | utilization after global placement, top | 52% | 50.3% (short, reported) | `make place` |
-| slice setup WNS, slow corner | 0 | +0.061 ns | slice sign-off |
-| slice hold WNS, worst mode and corner | 0 | +0.032 ns | slice sign-off |
+| slice setup WNS, slow corner | 0 | +0.061 ns | slice sign-off, run `slice-signoff-2` |
+| slice hold WNS, worst mode and corner | 0 | +0.032 ns | slice sign-off, run `slice-signoff-2` |
 | slice electrical (slew, capacitance, fanout) | Liberty limits | pass, worst memory input slew 0.489 of 0.595 ns | slice sign-off |
-| top setup WNS, slow corner | 0 | -1.122 ns, 22 endpoints (pending) | top sign-off, run `top-signoff-1` |
-| top hold WNS, worst mode and corner | 0 | +0.014 ns with the slice's Liberty view; flat across both levels -0.315 ns | top sign-off, run `top-signoff-1` |
-| core-clock insertion delay, flat | at most 5.1 ns | 3.953 ns slow, 1.704 ns fast | `make check-clock-report` on `slice-patch` and `top-signoff-1` |
-| core-clock skew, flat, both levels | at most 0.6 ns | 1.325 ns slow (fail), 0.564 ns fast | `make check-clock-report` on `slice-patch` and `top-signoff-1` |
-| hold buffers | under 10% of cell area | slice 2.45%, top 1.68% | `make check-hold-buffers` |
-| static IR drop per rail | 1.5% slice, 1.5% top | slice 0.15%; top 0.38% | sign-off, both levels |
-| DRC, LVS, antenna, routing | clean | slice clean; top DRC, LVS, routing clean; antenna clean where checked (the slice's inputs carry no antenna data) | sign-off, both levels |
-| power at the workload | | slice 31.0 mW; top 148.2 mW with the four slices | sign-off, both levels |
-| line and branch coverage | 90% | slice 96.2% / 95.6%; passed at the top | sign-off `coverage` |
+| top setup WNS, slow corner | 0 | -0.639 ns, 6 endpoints (pending) | top sign-off, run `top-signoff-2`; flat the same |
+| top hold WNS, worst mode and corner | 0 | -0.003 ns, one endpoint at the fast corner (pending); flat the same | top sign-off, run `top-signoff-2`; `make check-flat-timing` |
+| core-clock insertion delay, flat | at most 5.1 ns | 3.835 ns slow, 1.648 ns fast | `make check-clock-report` on `slice-signoff-2` and `top-signoff-2` |
+| core-clock skew, flat, both levels | at most 0.6 ns | 0.625 ns slow (fail), 0.264 ns fast | `make check-clock-report` on `slice-signoff-2` and `top-signoff-2` |
+| hold buffers | under 10% of cell area | slice 2.45%, top 1.05% | `make check-hold-buffers` |
+| static IR drop per rail | 1.5% slice, 1.5% top | slice 0.15%; top 0.37% | sign-off, runs `slice-signoff-2` and `top-signoff-2` |
+| DRC, LVS, antenna, routing | clean | slice clean; top DRC, LVS, routing clean; antenna clean where checked (the slice's inputs carry no antenna data; the stricter deck's probe marks 24 gates over 220, see above); density not checked by the command and short of its minimums (probe) | sign-off, runs `slice-signoff-2` and `top-signoff-2` |
+| power at the workload | | slice 31.0 mW; top 148.8 mW with the four slices | sign-off, runs `slice-signoff-2` and `top-signoff-2` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | passed at both levels | sign-off `mutants` |
 
 The top's utilization after global placement is 50.3%, short of 52%: its
