@@ -176,3 +176,33 @@ Second review
        ``BRIDGE.timed_out`` and answers later accesses with ERROR at
        once until ``core_clk`` is seen running again.
      - ``reset_both``
+
+Changes after RTL freeze
+------------------------
+
+Each change below has the reason that the rule of *Huia-BSA
+specification*, section *RTL freeze*, asks for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - reason
+     - severity
+     - change
+     - covered by
+   * - C1
+     - Sign-off report of the top (run top-signoff-2): setup -0.639 ns at
+       the slow corner on six ``hdr_word0`` length bits. The path from
+       ``pick_onehot`` takes 7.05 ns of the 7.353 ns cycle: the 32-way
+       select of a 73-bit entry, then the length increment. The ECO can
+       only size its cells.
+     - serious
+     - The drain sequencer adds the closing pulse to the count as the
+       entry is written (entry of 74 bits: half, 9-bit length, pulse
+       id). The select then ends at the header register with no adder;
+       header fields and cycle timing are unchanged.
+     - the model's check of the header's N field in every testbench run; ``signoff run
+       --only lock,design,bench,coverage,mutants`` on the top; the
+       top's layout and sign-off runs that follow

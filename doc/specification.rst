@@ -171,7 +171,10 @@ Drain and merger
 The drain sequencer picks waiting groups in round-robin order and sends
 the command (definition, half) to all four slices once every slice has
 sent ``drain_last`` for the previous one. It keeps the header fields of
-up to two commanded groups for the merger. Each slice streams its
+up to two commanded groups for the merger. Each waiting group's entry
+holds its half, its length (the pulse count with the closing pulse
+added as the group closes, 9 bits) and its first pulse id, so that the
+header takes the picked entry's fields as they are. Each slice streams its
 CHANNELS records into its own 8-entry FIFO at the top under credits.
 
 The credit loop is six registers long: the FIFO read, ``drain_credit``
@@ -241,4 +244,13 @@ flat hold from the slices into the merger, flat clock skew) come with a
 clock tree that does not balance the clock-gated registers against the
 others, and go to the clock tree and the ECO. If one remains after them,
 it is the reason for an RTL change under the rule above.
+
+One remained. After the clock tree balanced the gated registers, the
+top's sign-off (run top-signoff-2) still missed setup by 0.639 ns on the
+path from the drain sequencer's pick into the header's length field: a
+32-way select of the waiting entries followed by the length increment.
+The increment now happens as a group closes, into the entry, which
+grows from 73 to 74 bits; the header's fields and timing are unchanged.
+The change and its reason are entry C1 of *Design review*, section
+*Changes after RTL freeze*.
 

@@ -25,7 +25,7 @@ module bsa_drain_sequencer #(
 );
 
     localparam DEFS = 32;
-    localparam ENTRY = 73;
+    localparam ENTRY = 74;
     localparam [3:0] CHANNEL_FIELD = CHANNELS;
 
     reg  [31:0]          waiting;
@@ -49,7 +49,9 @@ module bsa_drain_sequencer #(
     integer              pick_bit;
     integer              select_bit;
 
-    // waiting group per definition
+    // waiting group per definition: its half, its length (the pulse count
+    // plus the closing pulse, added here so that the header's select holds
+    // no adder) and its first pulse id
     genvar definition;
     generate
         for (definition = 0; definition < DEFS; definition = definition + 1) begin : entry_block
@@ -67,7 +69,7 @@ module bsa_drain_sequencer #(
                 if (!rst_n) begin
                     entry <= {ENTRY{1'b0}};
                 end else begin
-                    entry <= {halves[definition], counts[8*definition +: 8], pulse_id};
+                    entry <= {halves[definition], {1'b0, counts[8*definition +: 8]} + 9'd1, pulse_id};
                 end
             end
 
@@ -141,8 +143,8 @@ module bsa_drain_sequencer #(
     end
 
     wire       selected_overrun = |(overrun & pick_onehot);
-    wire       selected_half = selected[72];
-    wire [8:0] selected_length = {1'b0, selected[71:64]} + 9'd1;
+    wire       selected_half = selected[73];
+    wire [8:0] selected_length = selected[72:64];
 
     bsa_clock_gate u_header_gate (
         .clk(clk),
