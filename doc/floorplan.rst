@@ -248,7 +248,13 @@ the band's edges.
 
 Every net that crosses a slice edge at the top gets an ``sg13g2_antennanp``
 beside the slice pin and beside each gate that the slice drives, because the
-slice abstract carries no antenna data.
+slice abstract carries no antenna data. The top's wires reach a slice input
+only at its Metal4 pin, so a diode outside the slice joins the gates inside
+it no lower than Metal4, and the kit's antenna deck made stricter (a diode
+counts only where it joins the net below the layer checked) marked the
+hold cells behind the slice inputs at ratios up to 886. Inside the slice,
+every gate behind an input pin therefore gets a diode beside it as well
+(241 in the slice).
 
 The routed design is extracted once with the kit's OpenRCX rules. The slow
 corner is timed with 1.12 times the extracted capacitance and the fast
@@ -278,7 +284,11 @@ The tree builder gets the top's tap net, the output of every clock gate
 and ``hclk``, so that it leaves the trunk as built. Leaves take eight sinks
 at most, the Liberty fanout limit, and a gated subtree that comes out with
 a wider level is split under buffers of its own driver's type. The slice's
-tree is built from its clock pin with the same limits.
+tree is built from its clock pin with the same limits. The builder hung
+four of the slice's registers on nets one level above the leaf buffers,
+beside them, so they came a buffer early (0.13 ns before the next register
+on the routed slice, and the earliest sinks of the flat clock report); each
+such register now gets a buffer of its own, of the leaf buffers' cell.
 
 The memories' clock pins are taken off the clock net before the tree is
 built, so that the builder puts them on no macro tree of their own. Each

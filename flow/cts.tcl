@@ -67,6 +67,53 @@ foreach net [$block getNets] {
     puts "[$net getName]: [llength $loads] loads split under $groups buffers"
 }
 
+# in the slice, the tree builder hangs a few registers on a net one level
+# above the leaf buffers, beside them, so that they are clocked a buffer
+# early (0.13 ns at the slow corner on the routed slice, the slice's
+# earliest registers): each gets a buffer of its own, of the leaf buffers'
+# cell, beside it
+if {$level eq "bsa_slice"} {
+    set count 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+                ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set leaf ""
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                set leaf $master
+            } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {$leaf eq ""} {
+            continue
+        }
+        foreach iterm $registers {
+            set name clkbuf_level_[incr count]
+            set buffer [odb::dbInst_create $block $leaf $name]
+            set output [odb::dbNet_create $block clknet_level_$count]
+            $output setSigType CLOCK
+            $buffer setLocation {*}[[$iterm getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            [$buffer findITerm VDD] connect [$block findNet VDD]
+            [$buffer findITerm VSS] connect [$block findNet VSS]
+            $iterm connect $output
+            puts "[[$iterm getInst] getName] from [$net getName] under $name"
+        }
+    }
+}
+
 # each memory clock pin gets a buffer beside it, fed from the nearest net
 # one level above the leaf buffers that has room and no clock gate upstream,
 # so that the memory is clocked with its registers and its clock pin sees a

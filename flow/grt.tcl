@@ -4,12 +4,30 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 
-# the slice abstract carries no antenna data, so every net across a slice
-# edge gets a diode beside the slice pin and beside each gate that the slice
-# drives, ahead of routing
+# antenna diodes across the slice edge, ahead of routing. The slice abstract
+# carries no antenna data, so at the top every net across a slice edge gets
+# a diode beside the slice pin and beside each gate that the slice drives.
+# The top's wires reach a slice input only at its Metal4 pin, so a diode
+# outside the slice joins the gates inside it no lower than Metal4; inside
+# the slice, each gate behind an input pin therefore gets a diode beside it
+# as well.
+proc place_diode {net location} {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] "antenna_[incr ::diodes]"]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+}
+proc gate_locations {net} {
+    set places {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend places [[$load getInst] getLocation]
+        }
+    }
+    return $places
+}
+set diodes 0
 if {$level eq "bsa_top"} {
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "bsa_slice"} {
             continue
@@ -19,29 +37,31 @@ if {$level eq "bsa_top"} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
                 continue
             }
-            set places {}
             if {[$iterm isInputSignal]} {
-                lappend places [lrange [$iterm getAvgXY] 1 2]
+                set places [list [lrange [$iterm getAvgXY] 1 2]]
             } else {
-                foreach load [$net getITerms] {
-                    if {$load ne $iterm && [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                        lappend places [[$load getInst] getLocation]
-                    }
-                }
+                set places [gate_locations $net]
             }
             foreach place $places {
-                set cell [odb::dbInst_create $block $diode "antenna_[incr count]"]
-                $cell setLocation {*}$place
-                $cell setPlacementStatus PLACED
-                [$cell findITerm A] connect $net
+                place_diode $net $place
             }
         }
     }
-    puts "slice edge diodes: $count"
-    global_connect
-    detailed_placement -max_displacement {2000 400}
-    check_placement -verbose
+} else {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach place [gate_locations $net] {
+            place_diode $net $place
+        }
+    }
 }
+puts "slice edge diodes: $diodes"
+global_connect
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
 
 routing_resources
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose

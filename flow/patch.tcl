@@ -6,14 +6,17 @@ set block [ord::get_db_block]
 file mkdir $out/reports
 
 # the ECO's own full global route moves nets, so a few pins can end just over
-# a slew or capacitance limit. This stage sizes up the drivers of pins
-# within a margin of their limits, and routes again only the nets of the
-# cells that it changed or that legalisation moved. It runs in two sessions:
+# a slew or capacitance limit, or a register input just short of hold. This
+# stage sizes up the drivers of pins within a margin of their limits, puts a
+# delay cell in front of register inputs within a margin of a hold miss,
+# and routes again only the nets of the cells that it changed or that
+# legalisation moved. It runs in two sessions:
 # extraction rewrites the router's patches as diagonal jogs, which the router
 # can't read back, so the first session (PHASE=find) extracts and lists the
 # drivers, and the second (PHASE=apply) makes the changes on a fresh read.
 set phase $::env(PHASE)
 set drivers_file $out/reports/patch_drivers.txt
+set holds_file $out/reports/patch_holds.txt
 
 source flow/eco_procs.tcl
 
@@ -46,9 +49,46 @@ if {$phase eq "find"} {
     }
     set drivers [lsort -unique $drivers]
     puts $report "drivers within the margins: [llength $drivers]"
+
+    # register inputs within 5 ps of a hold miss at either corner get a
+    # delay cell in front of them where setup at the slow corner leaves room
+    # for it (1.0 ns for the smallest delay cell, 0.3 ns for a buffer)
+    set holds {}
+    set misses {}
+    foreach corner $corners {
+        # a later search frees these path ends, so their figures are taken first
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.005 \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            lappend misses [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]] $corner]
+        }
+    }
+    foreach miss $misses {
+        lassign $miss pin slack corner
+        if {[dict exists $holds $pin]} {
+            continue
+        }
+        if {[llength [get_ports -quiet $pin]]} {
+            puts $report [format "hold %s: %.3f ns at %s, an output port, left" $pin $slack $corner]
+            continue
+        }
+        set setup [find_timing_paths -path_delay max -corner slow -to [find_pin $pin]]
+        set room [expr {[llength $setup] ? [sta::time_sta_ui [[lindex $setup 0] slack]] : 1e30}]
+        set cell [expr {$room > 1.0 ? "sg13g2_dlygate4sd1_1" : ($room > 0.3 ? "sg13g2_buf_1" : "")}]
+        puts $report [format "hold %s: %.3f ns at %s, setup room %.3f ns, %s" \
+            $pin $slack $corner $room [expr {$cell eq "" ? "no room, left" : $cell}]]
+        if {$cell ne ""} {
+            dict set holds $pin $cell
+        }
+    }
+    puts $report "register inputs within the hold margin that get a cell: [dict size $holds]"
     close $report
     set file [open $drivers_file w]
     puts $file [join $drivers \n]
+    close $file
+    set file [open $holds_file w]
+    dict for {pin cell} $holds {
+        puts $file "$pin $cell"
+    }
     close $file
     exit
 }
@@ -57,7 +97,10 @@ set report [open $out/reports/patch.txt a]
 set file [open $drivers_file]
 set drivers [split [string trim [read $file]] \n]
 close $file
-if {[llength $drivers] == 0} {
+set file [open $holds_file]
+set holds [split [string trim [read $file]] \n]
+close $file
+if {[llength $drivers] == 0 && [llength $holds] == 0} {
     close $report
     write_db $out/patch.odb
     exit
@@ -72,6 +115,15 @@ set before [net_pins]
 # each driver one size up, or a buffer in front of the loads of a delay cell
 set count 0
 set changed [size_up $drivers patch count $report]
+
+# a delay cell in front of each register input on the hold list
+foreach line $holds {
+    lassign $line pin cell
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins [find_pin $pin] \
+        -buffer_name patch_buffer_$count -net_name patch_net_$count
+    puts $report "hold: $cell in front of $pin"
+}
 
 # insert_buffer may append to the names it is given
 foreach inst [$block getInsts] {
