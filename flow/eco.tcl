@@ -104,6 +104,10 @@ with_output_to_variable limits {
     report_check_types -max_capacitance -violators
 }
 foreach {line driver} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limits] {
+    # an input port is driven from outside the level, whose budget holds it
+    if {[llength [get_ports -quiet $driver]] || [llength [get_ports -quiet [string map {[ \\[ ] \\]} $driver]]]} {
+        continue
+    }
     set pin [find_pin $driver]
     set cell [get_cells -of_objects $pin]
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
