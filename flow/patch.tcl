@@ -29,9 +29,16 @@ if {$phase eq "find"} {
     puts $report "before, at the limits:\n$before"
     set drivers [violating_drivers]
 
-    # single-drive data cells within 10% of their capacitance limit of 0.3 pF
+    # single-drive data cells within 10% of their capacitance limit of 0.3
+    # pF; input ports, which are driven from outside the level, are left out
     set_max_capacitance 0.27 [current_design]
-    foreach driver [violating_drivers] {
+    with_output_to_variable limits {
+        report_check_types -max_capacitance -violators
+    }
+    foreach {line driver} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limits] {
+        if {[llength [get_ports -quiet $driver]] || [llength [get_ports -quiet [string map {[ \\[ ] \\]} $driver]]]} {
+            continue
+        }
         set pin [find_pin $driver]
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         if {[$net getSigType] ne "CLOCK" && [regexp {_1$} [get_property [get_cells -of_objects $pin] ref_name]]} {
