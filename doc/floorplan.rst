@@ -33,7 +33,8 @@ Utilization is the standard-cell area over the core area less the area of
 the macros and slices, measured after global placement with scan flops, tie
 cells, port buffers and clock gates in place. The outline was solved for 52%
 at both levels from the first placement. With the banks synthesized apart
-and the tie cells shared, the slice is at 52.5% and the top at 50.3%.
+and the tie cells shared, the slice is at 52.5% and the top at 50.6%
+(50.3% before change C1 of *Design review* added 32 entry bits).
 
 The sizes follow from four conditions, solved together from the cell areas
 of the first placement:
@@ -57,12 +58,12 @@ logic.
    ==============================  ==============  ==============
    figure                          bsa_slice       bsa_top
    ==============================  ==============  ==============
-   cells after synthesis           10,307          20,054
-   standard-cell area, synthesis   186,034 um2     472,461 um2
-   cell area after placement       226,992 um2     586,057 um2
+   cells after synthesis           10,307          20,174
+   standard-cell area, synthesis   186,034 um2     475,593 um2
+   cell area after placement       226,992 um2     589,655 um2
    macro area in the core          385,067 um2     3,434,503 um2
    core area                       817,541 um2     4,600,208 um2
-   utilization                     52.5%           50.3%
+   utilization                     52.5%           50.6%
    ==============================  ==============  ==============
 
 Outline at RTL freeze
@@ -86,11 +87,11 @@ frozen netlists. It is the outline of every layout run since the freeze.
 The slice reaches the 52% at which it was solved (52.5%). The top does
 not: its width is fixed by the slices and the channels (``2 x 1274.40 +
 2 x 39.84 + 9.6``), its height by the 3:2 outline, and with the frozen
-netlist its free area holds 50.3%. Reaching 52% would take about 38,700
+netlist its free area holds 50.6%. Reaching 52% would take about 31,800
 um2 off the top's free area, which narrowing both channels from 39.84 to
-about 34.3 um would do, but the north centre channel carries the 130 nets
+about 35.3 um would do, but the north centre channel carries the 130 nets
 of the sample bus on about 114 vertical tracks already, so the channels
-stay and the top's utilization is reported at 50.3%.
+stay and the top's utilization is reported at 50.6%.
 
 The placed cell area includes the scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2
 against 49.0 um2 for the plain flop), the tie cells and a buffer on every

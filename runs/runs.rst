@@ -270,3 +270,43 @@ the stage that measures them has run.
      - 0
      - 735,097
      - Top clock balance
+   * - slice-final-3
+     - bsa_slice
+     - rebuilt from the clock tree: a buffer for each of 4 registers hung a level early, 241 diodes beside the gates behind the input pins; route 0 violations, ECO, patch (9 drivers), final, GDS; rebuilt again byte for byte after the ECO's port fix
+     - +0.165
+     - 0
+     - +0.033 (flow, fast)
+     - 0
+     - 0 (router)
+     - 264,627
+     - Header path, slice-edge antennas and the second build
+   * - slice-signoff-3
+     - bsa_slice
+     - full sign-off on slice-final-3: SIGNOFF PASS (28 checks), IR drop 0.11%, power 31.0 mW, clock skew 0.195 ns; recorded in signoff.csv
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,627
+     - Header path, slice-edge antennas and the second build
+   * - top-patch-probe
+     - bsa_top
+     - the patch stage's new hold step on a copy of top-final-1's ECO database: one delay cell in front of req_wdata[2]_reg, 2 nets routed again in 38 minutes to 0 violations
+     - --
+     - --
+     - -0.014 to +0.090 at that endpoint (flow, fast, extracted)
+     - --
+     - 0 (router)
+     - --
+     - Header path, slice-edge antennas and the second build
+   * - top-final-2
+     - bsa_top
+     - ``make final`` from synthesis with change C1 and the views of slice-final-3: route 25,802 to 0 violations in 8 iterations and two antenna rounds (84 minutes); ECO (stopped once on an input port in its capacitance margin, fixed): 105 cells sized up, 20 hold buffers, 1,262 nets routed again to 0 violations; patch (stopped once the same way, fixed): one memory output buffered, 2 nets routed again; final, GDS
+     - +0.057 (flow)
+     - 0
+     - +0.024 (flow, fast, test ports free)
+     - 0
+     - 0 (router)
+     - 737,579
+     - Header path, slice-edge antennas and the second build
