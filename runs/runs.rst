@@ -310,3 +310,13 @@ the stage that measures them has run.
      - 0 (router)
      - 737,579
      - Header path, slice-edge antennas and the second build
+   * - top-signoff-3
+     - bsa_top
+     - full sign-off on the layout of top-final-2 (12 cores, 75 minutes): SIGNOFF PASS, 30 checks; IR drop 0.35%, power 149.1 mW; recorded in signoff.csv; flat skew 0.856 ns slow and utilization 50.6% fail in the project's own checks
+     - +0.057
+     - 0
+     - +0.002 (fast); flat +0.000
+     - 0
+     - 0
+     - 737,579
+     - Header path, slice-edge antennas and the second build

@@ -138,3 +138,67 @@ floorplan):
 The header's select paths read +0.25 ns and more at global route and
 -0.792 ns once routed and extracted, as the first build's did; the ECO's
 sizing then closed them.
+
+Sign-off and the project's checks
+---------------------------------
+
+A whole sign-off run on the layout of top-final-2 was first started with
+the two slack rows of the first build still in ``signoff/pending``. Its
+slack check failed only on them (``nothing fails under the pending row
+...: remove the row``), so that run was stopped after its extraction, the
+rows were removed and the run was started again (run ``top-signoff-3``,
+75 minutes at 12 cores):
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS bsa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures (``runs/signoff.csv``): setup +0.057 ns, hold +0.002 ns, IR drop
+0.35%, power 149.1 mW with the four slices, coverage 98.7% of lines and
+98.5% of branches, 0 routing and DRC violations. The routing check's
+tiles 37 and 46 first reported Metal2 spacing markers (10 and 14) and
+checked each again in a strip; the check ended with ``rules: 0
+violations``. The verdicts are in ``runs/excerpts/bsa_top_signoff.txt``.
+
+The project's own checks on the sign-off command's netlists and
+parasitics of slice-signoff-3 and top-signoff-3
+(``runs/excerpts/flat_checks.txt``):
+
+.. table:: Own checks, second build
+
+   =====================================  =========================================
+   check                                  result
+   =====================================  =========================================
+   flat timing, func, slow                setup +0.057 ns, hold +0.105 ns: pass
+   flat timing, func, fast                setup +2.564 ns, hold +0.000 ns: pass
+   flat timing, shift, slow and fast      setup +0.621 / +4.890 ns, hold +0.105
+                                          / +0.000 ns: pass
+   flat clock report, slow                insertion 3.996 ns (pass), skew 0.856
+                                          ns against 0.6: fail (slices 0.31 ns
+                                          each, top 0.856 ns)
+   flat clock report, fast                insertion 1.670 ns, skew 0.322 ns: pass
+   hold buffers                           slice 2.44%, top 1.10%: pass
+   TopMetal2 spacing (TM2.bR)             pass
+   scan shift, every chain                17,078 of 17,078 flops: pass
+   four-state reset, RTL and netlists     pass
+   utilization after global placement     slice 52.5% (pass), top 50.6%: fail
+   =====================================  =========================================
+
+The slices' own spread fell from 0.424 to 0.31 ns with the four
+registers moved under leaf buffers. The top's tree of this build spreads
+wider than the first build's (0.856 against 0.580 ns): on the routed top,
+the merger's FIFO rows arrive at 3.30 to 3.39 ns and the parser's payload
+registers at 3.85 to 4.00 ns (late arrival, no derates), against 3.53 ns
+for the free registers. The payload gate (192 registers) was already 0.26
+ns late in the tree step's own estimate (``reports/clock_groups.txt``:
+3.782 against 3.518 ns), and the balance only adds delay in front of early
+groups. The next step is to feed a late group's gate from higher in the
+tree, and to judge the groups' balance on the routed tree.
+
+The stricter antenna deck on this build's top GDS: 8 markers at the
+cumulative Metal4 ratio, 2 over 220 (worst 227.5 at 1525.65, 1106.3 um,
+inside a slice by its pin edge), against 34 markers, 24 over 220 and a
+worst of 886.4 on the first build. The density deck was not run on this
+build's GDS.
