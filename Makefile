@@ -1,6 +1,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+# threads per level, pinned, since a run repeats exactly only at a fixed
+# count: the top's stages run alone after the slice's
 THREADS := 8
+TOP_THREADS := 12
 export THREADS
 export TMPDIR := /tmp
 
@@ -44,7 +47,7 @@ endef
 # openroad stage: level, script, log name, more settings
 define openroad
 @mkdir -p build/$(1)/logs
-LEVEL=$(1) $(4) $(TIME) -o build/$(1)/logs/$(3).time openroad -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1 \
+LEVEL=$(1) THREADS=$(if $(filter bsa_top,$(1)),$(TOP_THREADS),$(THREADS)) $(4) $(TIME) -o build/$(1)/logs/$(3).time openroad -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1 \
 	|| (tail -20 build/$(1)/logs/$(3).log; exit 1)
 @echo "$(1) $(3): $$(cat build/$(1)/logs/$(3).time)"
 endef

@@ -299,29 +299,36 @@ channel to the band, east along the band below the matcher memories and
 north to the die centre, where all four slice clock pins are. The trunk is
 a chain of ``sg13g2_buf_16`` every 250 um, placed by the tree script from
 the positions of the clock pin, the slices and the memories, and it ends
-in a hub buffer at the die centre. The hub drives three ``sg13g2_buf_8``:
+in a hub buffer at the die centre. The hub drives two ``sg13g2_buf_16``,
 one near each pair of slice pins, for the two slices north or south of the
-band, and the root of the top's own tree. The wires from the hub to the
+band (a slice pin carries the slice's own root wire, on which an
+``sg13g2_buf_8`` gave 0.2 ns of slew), and an ``sg13g2_buf_8``, the root
+of the top's own tree. The wires from the hub to the
 north and the south pins are of one length, so the four slice pins are
 clocked together. ``hclk`` enters on the south edge and has a small tree
 of its own beside the register port. Every port budget counts from the
 mean clock arrival at the registers (``at_mean_arrival`` in the
 constraints), so the budgets hold before and after the tree is built.
 
-At the top every register passes the same number of stages. Each clock
-gate is copied so that each copy drives about four registers near it, and
-the free registers get one ``sg13g2_buf_1`` for every group of up to eight
-within 100 um. Small groups join a neighbour within 80 um. These leaf
-drivers are the only sinks that the tree builder sees: it builds from the
-root buffer with ``sg13g2_buf_4`` and ``sg13g2_buf_8`` at most 200 um
-apart and eight sinks a leaf at most, the Liberty fanout limit. The free
-registers' drivers stand in as clock gates while the tree is built,
-because the builder takes only clock pins as sinks, and become buffers
-after it. The buffer cell is the one whose registers' mean comes closest
-to the gated registers' mean. A gate copy with one register is 0.1 ns
-faster than one with four, which is why the groups are kept near four.
-The gate copies share their gate's enable and scan enable, and the
-enables are buffered by the electrical repair that follows the tree.
+At the top every register passes the same number of stages, and every
+register's clock pin is driven by the same cell. Each clock gate is
+copied so that each copy serves a group of up to eight registers within
+100 um, through an ``sg13g2_buf_4`` of its own amid them; the free
+registers get the same: a first-stage buffer and an ``sg13g2_buf_4``
+behind it for every group of up to eight within 100 um. Small groups join
+a neighbour within 80 um. The first stages are the only sinks that the
+tree builder sees: it builds from the root buffer with ``sg13g2_buf_4``
+and ``sg13g2_buf_8`` at most 200 um apart and eight sinks a leaf at most,
+the Liberty fanout limit. The free registers' first stages stand in as
+clock gates while the tree is built, because the builder takes only clock
+pins as sinks, and become buffers after it; their cell is the one whose
+registers' mean comes closest to the gated registers' mean. The gate copy
+(``sg13g2_slgcp_1``, the kit's only integrated clock gate, drive 1) thus
+drives one buffer input beside it: driving four registers itself, it gave
+up to 255 ps of clock slew at the typical corner, against the limit of
+150 ps. The gate copies share their gate's enable and scan enable, and
+the enables are buffered by the electrical repair that follows the tree,
+with placement's transition limit of 0.75 ns in force.
 
 The slice's tree is built from its clock pin by the tree builder, with its
 gates as sinks and the same limits. The builder hung four of the slice's
@@ -334,7 +341,9 @@ The memories' clock pins are taken off the clock net before the tree is
 built, so that the builder puts them on no macro tree of their own. Each
 then gets a buffer beside its pin, fed from the nearest net one level above
 the leaf buffers that has room and no clock gate upstream, so a memory is
-clocked with its registers.
+clocked with its registers. At the top that net is a free group's
+first-stage output and the buffer is the second stages' ``sg13g2_buf_4``,
+so a matcher memory passes the same stages as a register.
 
 The top then balances its own registers against the slices'. A slice's
 registers sit its own insertion delay behind its pin, taken as the slice

@@ -18,12 +18,18 @@ foreach iterm $memory_clocks {
 }
 
 # leaf drivers at the top: every clock gate is cloned so that each copy
-# drives six registers or so near it, and the free registers get a buffer
-# for each group of eight, which then comes out as slow as a gate copy. The tree builder then sees
-# only leaf drivers as sinks, so gated and free registers pass the same
-# number of stages. The free registers' drivers stand in as clock gates
-# while the tree is built, because the builder takes only clock pins as
-# sinks, and become buffers after it.
+# drives a group of up to eight registers near it through a buffer of its
+# own, and each group of up to eight free registers gets a first-stage
+# buffer and a buffer of the same kind behind it. Gated and free registers
+# then pass the same number of stages, and every register's clock pin is
+# driven by the same cell, whose slew stays within the clock slew limit
+# (a gate copy, the kit's only clock gate of drive 1, driving four
+# registers gave up to 255 ps at the typical corner). The tree builder
+# sees only the first stages as sinks. The free registers' first stages
+# stand in as clock gates while the tree is built, because the builder
+# takes only clock pins as sinks, and become buffers after it.
+set leaf_stage_master sg13g2_buf_4
+set leaf_stages 0
 proc split_by_location {iterms size} {
     set points [lmap iterm $iterms {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
     set xs [lmap point $points {lindex $point 1}]
@@ -101,20 +107,39 @@ proc place_at_centre {inst iterms} {
     $inst setPlacementStatus PLACED
 }
 
-proc leaf_cell {master name net loads} {
+# a clock cell at x y (dbu), its input on the net input and its output on
+# a new net of its name, to which the loads move
+proc clock_cell {master name x y input loads {in A} {out X}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$inst findITerm CLK] connect $net
-    [$inst findITerm GCLK] connect $output
+    [$inst findITerm $in] connect $input
+    [$inst findITerm $out] connect $output
     [$inst findITerm VDD] connect [$block findNet VDD]
     [$inst findITerm VSS] connect [$block findNet VSS]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
     }
+    return $inst
+}
+
+# the second stage of a leaf: a buffer amid its registers, on the net that
+# the first stage drives
+proc leaf_buffer {net loads} {
+    set inst [clock_cell [[ord::get_db] findMaster $::leaf_stage_master] clkdrv_[incr ::leaf_stages] 0 0 $net $loads]
     place_at_centre $inst $loads
+    return $inst
+}
+
+# a first stage (a gate copy or a stand-in) and its second stage
+proc leaf_cell {master name net loads} {
+    set inst [clock_cell $master $name 0 0 $net {} CLK GCLK]
+    place_at_centre $inst $loads
+    leaf_buffer [[$inst findITerm GCLK] getNet] $loads
     return $inst
 }
 
@@ -133,8 +158,9 @@ proc leaf_drivers {net} {
         if {$master eq $gate_master} {
             set output [$inst findITerm GCLK]
             set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
-            set clusters [merge_small [split_by_location $loads 4] 2 5]
+            set clusters [merge_small [split_by_location $loads 8] 3 8]
             place_at_centre $inst [lindex $clusters 0]
+            leaf_buffer [$output getNet] [lindex $clusters 0]
             set index 0
             foreach cluster [lrange $clusters 1 end] {
                 set clone [leaf_cell $gate_master "[$inst getName]_leaf[incr index]" $net $cluster]
@@ -211,7 +237,7 @@ proc leaf_group_means {} {
     return $means
 }
 
-# the free registers' leaf buffer is the size whose registers come closest
+# the free registers' first stage is the cell whose registers come closest
 # to the gated registers' mean
 proc choose_leaf_buffer {masters} {
     set best ""
@@ -336,7 +362,7 @@ foreach net [$block getNets] {
 if {$level eq "bsa_top"} {
     set_propagated_clock [all_clocks]
     set ::clock_tree_built 1
-    choose_leaf_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+    choose_leaf_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
     file mkdir $out/reports
     set file [open $out/reports/clock_groups.txt w]
     dict for {name entry} [leaf_group_means] {
@@ -349,14 +375,15 @@ if {$level eq "bsa_top"} {
 # each memory clock pin gets a buffer beside it, fed from the nearest net
 # one level above the leaf buffers that has room and no clock gate upstream,
 # so that the memory is clocked with its registers and its clock pin sees a
-# short wire
+# short wire; at the top, that net is a free leaf's first stage, and the
+# buffer is of the second stages' cell
 proc ungated {net} {
     while {true} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return true
         }
-        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
             return false
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -366,7 +393,8 @@ set leaf_inputs {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
-            ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] || ![ungated $net]} {
+            ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] || ![ungated $net] ||
+            ($level eq "bsa_top" && ![string match clkdrv_* [[$driver getInst] getName]])} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -417,8 +445,11 @@ file mkdir $out/reports
 report_clock_skew > $out/reports/cts_clock.txt
 report_clock_latency >> $out/reports/cts_clock.txt
 
-# the gate copies' enables fan out across the band, so they get buffered
+# the gate copies' enables fan out across the band, so they get buffered,
+# with placement's transition limit of 0.75 ns in force (without it, the
+# repair strung sg13g2_buf_1 chains with routed slews up to 1.45 ns)
 if {$level eq "bsa_top"} {
+    set_max_transition 0.75 [current_design]
     repair_design
 }
 

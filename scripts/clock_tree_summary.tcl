@@ -1,5 +1,6 @@
-# the top's core_clk tree as built: stages by level, leaf drivers by kind
-# and fanout, and the slow late arrival of each gate's registers
+# the top's core_clk tree as built: stages by level, leaf drivers (first
+# stages: gate copies and free leaves) by kind, the second stages behind
+# them by fanout, and the slow late arrival of each gate's registers
 set level bsa_top
 set start $::env(ODB)
 set corners {slow}
@@ -68,31 +69,51 @@ foreach entry $leaves {
     lassign $entry inst depth
     set master [[$inst getMaster] getName]
     set output [$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
-    set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
-    dict incr fanouts "$master [llength $loads]"
-    dict incr depths "$depth $master"
+    set first [lsearch -all -inline -not [[$output getNet] getITerms] $output]
     set group free
     if {$master eq "sg13g2_slgcp_1"} {
         regsub {_leaf[0-9]+$} [$inst getName] {} group
     }
-    foreach load $loads {
-        dict lappend groups $group [late_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    dict incr depths "$depth $master"
+    # a second stage, or a memory's own buffer, passes its loads on
+    foreach load $first {
+        set second [$load getInst]
+        if {[string match *antenna* [[$second getMaster] getName]]} {
+            continue
+        }
+        if {![string match sg13g2_buf_* [[$second getMaster] getName]]} {
+            dict incr fanouts "$master [llength $first] (no second stage)"
+            dict lappend groups $group [late_arrival "[$second getName]/[[$load getMTerm] getName]"]
+            continue
+        }
+        set output [$second findITerm X]
+        set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+        set kind [expr {[string match clkdrv_* [$second getName]] ? $group : "memories"}]
+        dict incr fanouts "[[$second getMaster] getName] [llength $loads] behind $master"
+        foreach load $loads {
+            if {[string match *antenna* [[[$load getInst] getMaster] getName]]} {
+                continue
+            }
+            dict lappend groups $kind [late_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
     }
 }
 puts "\nleaf drivers by depth below the hub:"
 foreach key [lsort -dictionary [dict keys $depths]] {
     puts [format "  %-30s %5d" $key [dict get $depths $key]]
 }
-puts "\nleaf drivers by fanout:"
+puts "\nsecond stages by fanout and the first stage above them:"
 foreach key [lsort -dictionary [dict keys $fanouts]] {
     puts [format "  %-30s %5d" $key [dict get $fanouts $key]]
 }
-puts "\nslow late arrival at the registers, by the gate above them (ns):"
+puts "\nslow late arrival at the registers, by the gate above them, and at the matcher memories (ns):"
 puts [format "  %-60s %5s %7s %7s %7s" group sinks min mean max]
 set all {}
 set rows {}
 dict for {group times} $groups {
-    lappend all {*}$times
+    if {$group ne "memories"} {
+        lappend all {*}$times
+    }
     lappend rows [list $group [llength $times] [tcl::mathfunc::min {*}$times] \
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }

@@ -6,17 +6,8 @@ set branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set spacing 250.0
 
 proc clock_buffer {master name x y input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    [$inst findITerm VDD] connect [$block findNet VDD]
-    [$inst findITerm VSS] connect [$block findNet VSS]
-    return $output
+    set inst [clock_cell $master $name [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $input {}]
+    return [[$inst findITerm X] getNet]
 }
 
 # landmarks, found from the slices, the memories and the clock pin
@@ -85,10 +76,12 @@ puts "clock trunk: $index buffers over [format %.0f $travelled] um"
 set hub [clock_buffer $trunk_buffer clock_hub $centre_x $centre_y $net]
 
 # slice branches: one buffer near each pair of slice pins, both at the same
-# distance from the hub
+# distance from the hub, of the trunk's cell, since a slice pin carries the
+# slice's own root wire (sg13g2_buf_8 gave 0.18 ns of slew there before
+# routing, 0.2 ns after, against the clock slew limit of 0.15 ns)
 foreach {side pin_y} [list south $band_bottom north $band_top] {
     set offset [expr {$side eq "south" ? 12.0 : -12.0}]
-    set branch [clock_buffer $branch_buffer clock_slices_$side $centre_x [expr {$pin_y + $offset}] $hub]
+    set branch [clock_buffer $trunk_buffer clock_slices_$side $centre_x [expr {$pin_y + $offset}] $hub]
     foreach iterm $slice_pins {
         if {abs([ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]] - $pin_y) < 5.0} {
             $iterm disconnect
