@@ -20,13 +20,20 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# every port 10 ns each way
-set inputs [get_ports {sample_data[*] sample_valid pulse_valid pulse_match[*] pulse_first[*] pulse_close[*] drain_cmd_valid drain_cmd_def[*] drain_cmd_half drain_credit scan_in[*]}]
-set outputs [get_ports {drain_data[*] drain_valid drain_last scan_out[*]}]
+# every port 10 ns each way, but the scan ports 12 ns: the top gives its
+# own scan ports 10 ns at its pins and runs them straight to the slice's
+# across up to 0.8 ns of its own wire and buffers, so the slice's budget
+# holds the top's with 2 ns for the route between them
+set inputs [get_ports {sample_data[*] sample_valid pulse_valid pulse_match[*] pulse_first[*] pulse_close[*] drain_cmd_valid drain_cmd_def[*] drain_cmd_half drain_credit}]
+set outputs [get_ports {drain_data[*] drain_valid drain_last}]
 set_input_delay {*}$core -max 10.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max 10.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
+set_input_delay {*}$core -max 12.0 [get_ports scan_in[*]]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$core -max 12.0 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
 
 # core_rst_n drives the flops straight through the bypass in test mode and
 # stays asynchronous to the clock, so only its delay is bounded

@@ -84,8 +84,8 @@ with an ``sg13g2_buf_4`` driver and outputs with a 20 fF load.
    ``drain_credit``
    ``drain_data``, ``drain_valid``,             output     0 to 3.5    0 to 10.0
    ``drain_last``
-   ``scan_in``                                  input      0 to 4.4    0 to 10.0
-   ``scan_out``                                 output     0 to 4.4    0 to 10.0
+   ``scan_in``                                  input      0 to 4.4    0 to 12.0
+   ``scan_out``                                 output     0 to 4.4    0 to 12.0
    ``test_mode``, ``scan_en``                   input      held at 0   held at 1
    ===========================================  =========  ==========  ==========
 
@@ -211,14 +211,15 @@ output minimum row missed by up to 0.125 ns, because the slices were
 clocked early against the top's FIFO registers; on this build it passes.
 
 In ``shift`` the top times its scan ports at 10 ns of the 40 ns period at
-its own pins, and the slice budgets its scan ports at the same 10 ns at
-its pins. The top's wire and repeaters between the south edge and the
-slice pins therefore have no room in either direction, and the scan ports
-miss by 0.30 to 0.73 ns on the inputs and 0.51 to 0.59 ns on the outputs
-at the slow corner. In ``func`` the 0.72 ns added to the slice's test
-ports covers that route, all but 0.003 ns on slice 0's ``scan_in[1]``.
-The flat timing of these paths is met in both modes, so the misses are in
-the budgets and not in the timing.
+its own pins and runs them straight to the slice pins across up to 0.73 ns
+of its own wire and repeaters (third build, slow corner). The slice
+therefore budgets its scan ports at 12 ns in ``shift``: the top's 10 ns
+and 2 ns for the route between them. With 10 ns at both levels the scan
+ports had missed the budget by 0.30 to 0.73 ns on the inputs and 0.51 to
+0.59 ns on the outputs at the slow corner on the third build, while the
+flat timing of these paths was met. In ``func`` the 0.72 ns added to the
+slice's test ports covers that route, all but 0.003 ns on slice 0's
+``scan_in[1]`` on the third build.
 
 
 Clocks and resets

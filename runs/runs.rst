@@ -390,3 +390,13 @@ the stage that measures them has run.
      - 0
      - 720,564
      - Outline at 52%, leaf-level clock gates and the third build
+   * - slice-signoff-5
+     - bsa_slice
+     - full sign-off of the slice rebuilt from its tree by the fourth build's flow (byte for byte the layout of slice-final-3), with the scan ports budgeted at 12 ns in shift: SIGNOFF PASS, 29 checks
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,630
+     - Two-stage leaves and the fourth build

@@ -50,6 +50,16 @@ modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# scan ports in shift: the top's 10 ns at its own pins and 2 ns for its
+# route to the slice's
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
