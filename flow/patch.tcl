@@ -6,11 +6,12 @@ set block [ord::get_db_block]
 file mkdir $out/reports
 
 # the ECO's own full global route moves nets, so a few pins can end just over
-# a slew or capacitance limit, or a register input just short of hold. This
-# stage sizes up the drivers of pins within a margin of their limits, puts a
-# delay cell in front of register inputs within a margin of a hold miss,
-# and routes again only the nets of the cells that it changed or that
-# legalisation moved. It runs in two sessions:
+# a slew or capacitance limit, a register input just short of hold, or a
+# setup path on a slow driver. This stage sizes up the drivers of pins
+# within a margin of their limits and the slow drivers on paths that miss
+# setup, puts a delay cell in front of register inputs within a margin of a
+# hold miss, and routes again only the nets of the cells that it changed or
+# that legalisation moved. It runs in two sessions:
 # extraction rewrites the router's patches as diagonal jogs, which the router
 # can't read back, so the first session (PHASE=find) extracts and lists the
 # drivers, and the second (PHASE=apply) makes the changes on a fresh read.
@@ -54,6 +55,26 @@ if {$phase eq "find"} {
             lappend drivers [get_full_name [get_pins -of_objects $net -filter "direction == output"]]
         }
     }
+    # drivers over placement's transition limit of 0.75 ns on a path that
+    # misses setup at the slow corner, judged as sign-off's modes hold the
+    # test ports: low in function, high in shift. The ECO judges its repair
+    # on global routes, and on the third and fourth builds a buffer that it
+    # added came out at 1.1 to 1.45 ns of slew once routed
+    foreach value {0 1} {
+        set_case_analysis $value [get_ports {test_mode scan_en}]
+        foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.75} {
+                    puts $report [format "setup %s: %.3f ns, %s at %.3f ns of slew" [get_full_name [$path_end pin]] \
+                        [sta::time_sta_ui [$path_end slack]] [get_full_name $pin] [get_property $pin slew_max]]
+                    lappend drivers [get_full_name $pin]
+                }
+            }
+        }
+    }
+    unset_case_analysis [get_ports {test_mode scan_en}]
+
     set drivers [lsort -unique $drivers]
     puts $report "drivers within the margins: [llength $drivers]"
 

@@ -51,3 +51,45 @@ From ``scripts/clock_tree_summary.tcl`` on the tree step's database
    group means              --                      3.367 to 3.468 ns
    matcher memories         --                      3.341, 3.349 ns
    =======================  ======================  ======================
+
+Routing and ECO
+---------------
+
+``make final`` from the tree step, top at 12 threads (run top-final-4):
+
+.. table:: The top's stages
+
+   ==========  =========  ==================================================
+   stage       wall time  result
+   ==========  =========  ==================================================
+   tree        96 s       1,143 gate copies, 257 free groups; three
+                          ``sg13g2_buf_8`` ahead of the slice branches
+   global      117 s      no overflow (20.2% of resources); setup -0.731
+   route                  ns before repair, 0.000 after; hold +0.053 ns
+   detailed    3,560 s    0 violations; antenna rounds of 50 and 1 diodes,
+   route                  each routed to 0 violations
+   ECO         4,273 s    extracted setup -1.010 ns, hold -0.019 ns, 29
+                          electrical misses; 30 buffers, 151 cells resized,
+                          1,266 nets routed again, 47 diodes, 0 violations
+   first       --         setup -0.573 ns (slow), hold +0.044 ns (fast)
+   final
+   patch       about      two drivers over 0.75 ns on setup misses sized up,
+               30 min     3 nets routed again, 0 violations
+   final       43 s       setup +0.068 ns (slow), hold +0.044 ns (fast),
+                          with the test ports held as in each mode
+   ==========  =========  ==================================================
+
+The setup miss after the ECO runs from ``pulse_busy_reg`` through a
+fanout tree into ``u_drain_sequencer.overrun[14]_reg``. Two
+``sg13g2_buf_1`` buffers on it, one of them added by the ECO, drive 0.229
+and 0.153 pF and read 1.443 and 0.967 ns of slew once routed: the ECO
+judges its repair on global routes. Sized up to ``sg13g2_buf_2`` in a
+trial on the ECO's database with its parasitics, the path read +0.068 ns
+in both modes, and after the patch stage's routing the flow's final
+extraction reads +0.068 ns too. The patch stage now sizes up every driver over
+placement's 0.75 ns transition limit on a path that misses setup at the
+slow corner, with the test ports held as sign-off's modes hold them. The
+flow's final report also lists gate copies' ``SCE`` pins at -0.53 ns:
+the flow's constraints leave ``scan_en`` free and time it as a
+one-cycle path, which neither mode has (``scan_en`` is held low in
+``func``, and ``shift`` runs at 40 ns).
