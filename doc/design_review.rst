@@ -126,20 +126,22 @@ First review
      - serious
      - The top's tree is fed from the trunk's end at the centre, sinks
        within 0.3 ns nominal, balance by matched structure.
-     - flat clock report on the layouts of slice-signoff-3 and
-       top-signoff-3: skew 0.856 ns at the slow corner fails against
-       0.6 ns and stands in the pending list, 0.322 ns at the fast
-       corner passes. Hold buffers 2.44% (slice) and 1.10% (top) of cell
-       area pass.
+     - flat clock report (``make check-clock-report``) on the layouts
+       of slice-signoff-5 and top-signoff-5 (fourth build): skew 0.498 ns
+       at the slow corner and 0.255 ns at the fast corner pass against
+       0.6 ns, after three trees that missed (0.625, 0.856 and 0.677 ns;
+       ``runs/fourth_build.rst``). Hold buffers 2.44% (slice) and 0.78%
+       (top) of cell area pass.
    * - R13
      - The first outline could not reach 52% utilization at both
        levels.
      - serious
      - Slice width and height and band height are solved together from
        the first synthesis.
-     - utilization after global placement: the slice's 52.5% passes, the
-       top's 50.6% fails against 52% and stands in the pending list,
-       reported and not padded
+     - utilization after global placement (``make check-utilization``):
+       52.5% at both levels passes on the third and fourth builds, after
+       the top's outline was solved again with a narrower west channel
+       (the second build's 50.6% had failed, reported and not padded)
    * - R14
      - The memory supply pins span the macro, and the VDD and VDDARRAY
        bands swap under MX.

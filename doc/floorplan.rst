@@ -354,31 +354,40 @@ hub until the two means are within 0.04 ns or the other side becomes the
 earlier. The leaf groups' arrivals are written to
 ``reports/clock_groups.txt`` of the tree step.
 
-.. table:: Clock tree, slow corner
+.. table:: Clock tree, slow corner, fourth build (runs top-final-4, top-signoff-5)
 
    ==================================  ==================================
    figure                              value
    ==================================  ==================================
-   slice insertion, pin to sinks       1.14 to 1.46 ns, mean 1.33 ns
-   slice sinks spread                  0.32 ns
+   slice insertion, pin to sinks       1.26 to 1.60 ns, mean 1.39 ns
+   slice sinks spread                  0.31 ns
    slice sinks                         2,442, memories included
-   top trunk                           9 buffers over 2,182 um
-   top registers, mean (placement)     3.36 ns; gate groups 3.46 to 3.62
-                                       ns late against free registers at
-                                       3.52 ns, after 110 buffers in
-                                       front of gates
-   slice registers, mean (placement)   3.36 ns, after 5 buffers a branch
-   after routing (run top-route-5)     free registers 3.41 to 3.77 ns
-                                       late, mean 3.59 ns; gate groups
-                                       3.39 to 3.75 ns; slice pins 2.12
-                                       to 2.15 ns
+   top trunk                           9 buffers over 2,172 um
+   top leaves                          1,215 gates and gate copies, 257
+                                       free first stages, 1,472
+                                       ``sg13g2_buf_4`` second stages
+   top registers at the tree step      3.258 to 3.495 ns, mean 3.399 ns
+   (placement estimate)                (matcher memories 3.341, 3.349
+                                       ns), after three buffers ahead
+                                       of the slice branches
+   after routing (sign-off             top registers 3.355 to 3.693 ns,
+   extraction)                         mean 3.509 ns; gate groups'
+                                       means 3.446 to 3.592 ns; matcher
+                                       memories 3.446 and 3.478 ns;
+                                       slice pins' drivers 2.062 to
+                                       2.066 ns
+   flat, all 16,998 sinks              3.036 to 3.693 ns, skew 0.498 ns
+                                       (fast corner 0.255 ns)
    ==================================  ==================================
 
-The slice figures are the slice's timing view and its registers alone
-(no derates); the top's means are the mean of the early and late arrival
-with the 5% derates, from placement estimates after the tree, with the
-slice's registers taken as its pin arrival plus the midpoint of the view's
-clock tree paths. Late figures are the late arrival with the derate.
+The slice figures are the slice budgets' insertion delay from its pin
+(*Huia-BSA integration notes*, section *Insertion delay*): earliest sink
+with the early derate, latest with the late derate, mean the midpoint.
+The top's figures are late arrivals with the 5% derate, from
+``scripts/clock_tree_summary.tcl`` on the tree step's database and on the
+final database with the sign-off extraction; the flat row is the flat
+clock report, earliest with the early derate and latest with the late
+derate.
 
 
 Port budgets

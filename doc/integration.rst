@@ -142,13 +142,13 @@ arrival at the two buffers, within
 
    T - I - 0.1 ns  <=  P  <=  T - I + 0.1 ns
 
-.. table:: Window for ``core_clk`` at each slice, from the build of run top-final-3
+.. table:: Window for ``core_clk`` at each slice, from the build of run top-final-4
 
    ======  ===========  ===========  ==============================
    corner  from         to           from the ``core_clk`` port
    ======  ===========  ===========  ==============================
-   slow    T - 1.493    T - 1.293    1.743 to 1.943 ns (T = 3.236)
-   fast    T - 0.670    T - 0.470    0.708 to 0.908 ns (T = 1.378)
+   slow    T - 1.493    T - 1.293    1.849 to 2.049 ns (T = 3.342)
+   fast    T - 0.670    T - 0.470    0.755 to 0.955 ns (T = 1.425)
    ======  ===========  ===========  ==============================
 
 Check
@@ -190,25 +190,26 @@ pessimistic and the output minimum row optimistic by as much.
 ``make check-slice-budgets-bad`` puts a delay cell between slice 1's
 ``core_clk`` net and its two buffers, and the clock pin row must fail.
 
-.. table:: Worst margin in ns over the four slices (slice, port), from the build of run top-final-3
+.. table:: Worst margin in ns over the four slices (slice, port), from the build of run top-final-4
 
    ==========  ========================  ========================  ========================  ========================
    row         ``func`` slow             ``func`` fast             ``shift`` slow            ``shift`` fast
    ==========  ========================  ========================  ========================  ========================
-   clock pin   -0.000 (2)                0.067 (2)                 -0.000 (2)                0.067 (2)
-   flop mean   -0.013 (2)                0.046 (2)                 -0.013 (2)                0.046 (2)
-   input max   -0.003 (0, scan_in[1])    0.359 (0, scan_in[1])     -0.726 (0, scan_in[1])    -0.364 (0, scan_in[1])
-   input min   0.200 (3, scan_in[1])     0.085 (2, scan_in[0])     0.200 (3, scan_in[1])     0.085 (2, scan_in[0])
-   output max  0.133 (1, scan_out[0])    0.429 (1, scan_out[0])    -0.590 (1, scan_out[0])   -0.294 (1, scan_out[0])
-   output min  0.139 (1, drain_valid)    0.058 (1, drain_valid)    0.139 (1, drain_valid)    0.058 (1, drain_valid)
+   clock pin   0.047 (2)                 0.070 (2)                 0.047 (2)                 0.070 (2)
+   flop mean   0.081 (2)                 0.059 (2)                 0.081 (2)                 0.059 (2)
+   input max   0.270 (0, scan_in[1])     0.526 (0, scan_in[1])     1.547 (0, scan_in[1])     1.803 (0, scan_in[1])
+   input min   0.181 (2, scan_in[1])     0.077 (2, scan_in[1])     0.181 (2, scan_in[1])     0.077 (2, scan_in[1])
+   output max  0.108 (0, scan_out[0])    0.415 (0, scan_out[0])    1.385 (0, scan_out[0])    1.692 (0, scan_out[0])
+   output min  0.114 (1, drain_valid)    0.052 (1, drain_valid)    0.114 (1, drain_valid)    0.052 (1, drain_valid)
    ==========  ========================  ========================  ========================  ========================
 
-That build fails the check in three places. The four slice pins are
-clocked within 0.013 ns of each other, but about 0.1 ns later than the
-top's own flops' mean, so slice 2 sits at the edge of its window at the
-slow corner and its flop mean 0.013 ns outside. On the second build the
-output minimum row missed by up to 0.125 ns, because the slices were
-clocked early against the top's FIFO registers; on this build it passes.
+That build passes the check in every row. The four slice pins are clocked
+within 0.014 ns of each other and the slices' flop means lie within 0.041
+ns of the top's own flops' mean. On the third build (run top-final-3)
+slice 2 sat at the edge of its window at the slow corner, with its flop
+mean 0.013 ns outside, and on the second build the output minimum row
+missed by up to 0.125 ns, because the slices were clocked early against
+the top's FIFO registers.
 
 In ``shift`` the top times its scan ports at 10 ns of the 40 ns period at
 its own pins and runs them straight to the slice pins across up to 0.73 ns
@@ -246,20 +247,21 @@ earliest arrival carries the early derate and the latest the late derate
 of 5%. The mean is taken over the midpoint of each sink's early and late
 arrival.
 
-.. table:: ``core_clk`` insertion delay from the block's pin in ns, from the build of run top-final-3
+.. table:: ``core_clk`` insertion delay from the block's pin in ns, from the build of run top-final-4
 
    ===================  ========  =====  ======  ===================
    corner               earliest  mean   latest  mean of top's sinks
    ===================  ========  =====  ======  ===================
-   slow, 1.08 V, 125 C  2.843     3.293  3.650   3.236
-   fast, 1.32 V, -40 C  1.213     1.401  1.572   1.378
+   slow, 1.08 V, 125 C  3.036     3.347  3.693   3.342
+   fast, 1.32 V, -40 C  1.294     1.444  1.609   1.425
    ===================  ========  =====  ======  ===================
 
 The port budgets in *Port timing* count from the mean arrival at the
 top's own flops (the last column), so the chip times the block's ports as
-if the block's registers were clocked that long after the pin. The same report gives the skew over all sinks, 0.677 ns at
-the slow corner and 0.302 ns at the fast corner. The slow figure misses
-the block's limit of 0.6 ns on that build.
+if the block's registers were clocked that long after the pin. The same
+report gives the skew over all sinks, 0.498 ns at the slow corner and
+0.255 ns at the fast corner, within the block's limit of 0.6 ns (0.677 ns
+at the slow corner on the third build, run top-final-3).
 
 Resets
 ~~~~~~
@@ -425,19 +427,19 @@ KLayout and writes a short summary, as a probe of how much fill the chip
 must add. The deck measures each layer over the whole die and in windows
 of 800 x 800 um that step by 400 um.
 
-.. table:: Density of the unfilled block, from the build of run top-final-3
+.. table:: Density of the unfilled block, from the build of run top-final-4
 
    ==========  =======  ===============  ===================================
    layer       density  global limits    windows below 25% coverage
    ==========  =======  ===============  ===================================
-   Activ       36.73%   35% to 55%       0
-   GatPoly     19.76%   at least 15%
-   Metal1      32.20%   35% to 60%       0
-   Metal2      21.74%   35% to 60%       19
-   Metal3      29.25%   35% to 60%       7
-   Metal4      20.77%   35% to 60%       19
-   Metal5      10.16%   35% to 60%       24
-   TopMetal1   10.02%   25% to 70%
+   Activ       36.81%   35% to 55%       0
+   GatPoly     19.71%   at least 15%
+   Metal1      32.30%   35% to 60%       0
+   Metal2      21.75%   35% to 60%       19
+   Metal3      29.24%   35% to 60%       7
+   Metal4      20.79%   35% to 60%       19
+   Metal5      10.15%   35% to 60%       24
+   TopMetal1   9.86%    25% to 70%
    TopMetal2   10.51%   25% to 70%
    ==========  =======  ===============  ===================================
 
@@ -467,7 +469,7 @@ netlists, and the scan shift check (``make check-scan-shift``) shifted a
 pattern through every chain of the same netlists without a wrong bit. A
 full load takes 2,410 shift cycles, the length of the longest chain.
 
-.. table:: Scan chains, from the build of run top-final-3
+.. table:: Scan chains, from the build of run top-final-4
 
    ======  ========  =============================  ==========
    chains  clock     flops                          flops each

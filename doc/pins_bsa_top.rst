@@ -1,6 +1,6 @@
 .. written by scripts/pin_table.tcl (make pin-tables) from build/bsa_top/final.odb and constraints/bsa_top_func.sdc
 
-.. table:: Signal pins of ``bsa_top`` (2625.12 x 1750.14 um), from the build of run top-final-3
+.. table:: Signal pins of ``bsa_top`` (2625.12 x 1750.14 um), from the build of run top-final-4
 
    ===================  =========  =====  ==============  =========  =======  ======================
    port                 direction  edge   layer           from (um)  to (um)  clock

@@ -73,8 +73,8 @@ Routing and ECO
                           1,266 nets routed again, 47 diodes, 0 violations
    first       --         setup -0.573 ns (slow), hold +0.044 ns (fast)
    final
-   patch       about      two drivers over 0.75 ns on setup misses sized up,
-               30 min     3 nets routed again, 0 violations
+   patch       989 s      two drivers over 0.75 ns on setup misses sized up,
+                          3 nets routed again, 0 violations
    final       43 s       setup +0.068 ns (slow), hold +0.044 ns (fast),
                           with the test ports held as in each mode
    ==========  =========  ==================================================
@@ -93,3 +93,84 @@ flow's final report also lists gate copies' ``SCE`` pins at -0.53 ns:
 the flow's constraints leave ``scan_en`` free and time it as a
 one-cycle path, which neither mode has (``scan_en`` is held low in
 ``func``, and ``shift`` runs at 40 ns).
+
+The routed tree
+---------------
+
+``scripts/clock_tree_summary.tcl`` on the final top with the sign-off
+command's slow extraction (run top-signoff-5; excerpt
+``runs/excerpts/bsa_top_clock_tree.txt``). Every register of the top
+hangs 13 stages below the hub: the root buffer, ten tree buffers, a first
+stage (1,215 gates and gate copies, 257 ``sg13g2_buf_2``) and an
+``sg13g2_buf_4`` with one to eight registers.
+
+.. table:: The top's registers after routing, slow late arrival
+
+   ===========================  ======================  ======================
+   figure                       third build             fourth build
+   ===========================  ======================  ======================
+   all the top's registers      3.167 to 3.645 ns       3.355 to 3.693 ns
+                                                        (0.338 ns)
+   gate groups' means           --                      3.446 to 3.592 ns
+   free registers               --                      3.355 to 3.657 ns,
+                                                        mean 3.474 ns
+   matcher memories             0.15 and 0.31 ns early  3.446 and 3.478 ns
+   slice pins (driver output)   --                      2.062 to 2.066 ns
+   ===========================  ======================  ======================
+
+Routing moved the top's registers 0.11 ns later on average than the tree
+step's estimate (3.509 against 3.399 ns) and widened their spread from
+0.237 to 0.338 ns; the slices, timed from their own routed views, stayed
+where the balance put them.
+
+Sign-off and own checks
+-----------------------
+
+.. table:: Sign-off and the project's checks on the fourth build
+
+   ===========================  ======================  ======================
+   check                        third build             fourth build
+   ===========================  ======================  ======================
+   top sign-off                 top-signoff-4: FAIL     top-signoff-5 (below)
+                                (slack, clocks)
+   flat setup, func, slow       -0.529 ns               +0.068 ns
+   flat hold, worst corner      +0.029 ns (fast)        +0.054 ns (fast)
+   flat shift, slow setup       met                     +0.641 ns
+   flat insertion slow / fast   3.650 / 1.572 ns        3.693 / 1.609 ns
+   flat skew slow / fast        0.677 / 0.302 ns        0.498 / 0.255 ns
+   hold buffers, top            0.81%                   0.78%
+   utilization, both levels     52.5%                   52.5%
+   TM2.bR, scan shift, reset    pass                    pass
+   slice budgets                fail (13 rows)          pass, least margin
+                                                        0.047 ns (slice 2's
+                                                        clock pin, slow)
+   view read-back, slow         up to 0.43 ns off       up to 0.36 ns off
+                                                        (17 of 21 checks)
+   ===========================  ======================  ======================
+
+Flat timing and the flat clock report (``make check-flat-timing``,
+``make check-clock-report``) read both levels' netlists and parasitics
+from the sign-off runs top-signoff-5 and slice-signoff-5; excerpt
+``runs/excerpts/flat_checks.txt``. The worst flat skew runs from the
+merger FIFO's ``read_select[6]`` register (3.036 ns, early derate) to
+drain-sequencer entry 131 (3.693 ns, late derate). The four slices' own
+spreads are 0.306 to 0.310 ns, and their flop means lie within 0.041 ns
+of the top's.
+
+Probes on the fourth build's GDS
+--------------------------------
+
+``make density-probe``: every metal layer under the kit's global minimum
+as before (Metal2 21.75%, Metal5 10.15%, TopMetal1 9.86%), Activ 36.81%;
+no layer over a maximum (``runs/excerpts/bsa_top_density.txt``).
+
+``make antenna-probe`` (the stricter copy of the kit's antenna deck):
+12 markers at the cumulative Metal4 ratio (6 on the third build), 2 of
+them over 220, worst 242.2 (228.5 on the third build), at the same place:
+1137.74, 1148.11 um, 55.7 um inside ``u_slice0``'s pin edge beside its
+``pulse_first[31]``, ``pulse_first[30]`` and ``pulse_close[0]`` pins,
+whose abstract carries ANTENNAGATEAREA 0.1092 and ANTENNADIFFAREA 2.0154
+um2 (``runs/excerpts/bsa_top_antenna_probe.txt``). The slice is unchanged,
+so the rise comes from the top's wires on those nets. The sign-off
+antenna check passes; the cause of the pair was not found in this build,
+and it stays listed.
