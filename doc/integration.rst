@@ -327,18 +327,18 @@ die edge, 46 points for each net, and its figures hold only with both ends
 fed. The static drop limit of 3% per rail is shared, 1.5% inside the
 slices and 1.5% in the top's grid.
 
-.. table:: Supply at the typical corner (1.20 V, 25 C), from runs top-signoff-4 and slice-signoff-4
+.. table:: Supply at the typical corner (1.20 V, 25 C), from runs top-signoff-5 and slice-signoff-5
 
    ==================================  ===========================
    figure                              value
    ==================================  ===========================
-   power of the block                  153.9 mW
-   mean current from VDD               128 mA
+   power of the block                  154.7 mW
+   mean current from VDD               129 mA
    four slices and two memories        125.3 mW
-   top's clock network                 16.2 mW
-   top's flops                         11.3 mW
-   top's other cells                   1.0 mW
-   static drop in the top's grid       0.37% (4.36 mV VDD, 4.40 mV
+   top's clock network                 16.9 mW
+   top's flops                         11.5 mW
+   top's other cells                   1.1 mW
+   static drop in the top's grid       0.40% (4.75 mV VDD, 4.53 mV
                                        VSS)
    static drop inside a slice          0.11% (1.36 mV VDD, 1.35 mV
                                        VSS)
@@ -410,9 +410,9 @@ alone, and the assembled chip's GDS must therefore also pass the kit's
 antenna deck, which sees both parts of each net.
 
 In run top-signoff-3 the slice abstract had no antenna data yet, and the
-sign-off antenna check left out the nets into the slice inputs. In run
+sign-off antenna check left out the nets into the slice inputs. Since run
 top-signoff-4 the abstract carries it, and the check passes with those
-nets included.
+nets included (top-signoff-5 too).
 
 
 Metal fill and density

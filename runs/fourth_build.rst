@@ -131,8 +131,8 @@ Sign-off and own checks
    ===========================  ======================  ======================
    check                        third build             fourth build
    ===========================  ======================  ======================
-   top sign-off                 top-signoff-4: FAIL     top-signoff-5 (below)
-                                (slack, clocks)
+   top sign-off                 top-signoff-4: FAIL     top-signoff-5: PASS,
+                                (slack, clocks)         30 checks
    flat setup, func, slow       -0.529 ns               +0.068 ns
    flat hold, worst corner      +0.029 ns (fast)        +0.054 ns (fast)
    flat shift, slow setup       met                     +0.641 ns
@@ -147,6 +147,18 @@ Sign-off and own checks
    view read-back, slow         up to 0.43 ns off       up to 0.36 ns off
                                                         (17 of 21 checks)
    ===========================  ======================  ======================
+
+``top-signoff-5`` (10 cores, 72 minutes) gives SIGNOFF PASS with 30
+checks, goals included: setup +0.068 ns (func, slow, from
+``u_drain_sequencer.pick_valid_reg`` to ``higher[31]_reg``), hold +0.040
+ns (fast, ``smp_data[82]`` into ``u_distributor.data_q[82]_reg``), clock
+slew 97.9 ps at the typical corner with no pin over 150 ps (255.1 ps and
+2,077 pins over on the third build), IR drop 0.40%, power 154.7 mW,
+coverage 98.7% of lines and 98.8% of branches. The slice's run
+``slice-signoff-5`` passes with 29 checks. Its first start was stopped
+after three minutes: the pending rows for the top's slack and clocks no
+longer had a miss under them, which the command fails, so the rows were
+taken out and the run started again.
 
 Flat timing and the flat clock report (``make check-flat-timing``,
 ``make check-clock-report``) read both levels' netlists and parasitics

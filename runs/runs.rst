@@ -400,3 +400,23 @@ the stage that measures them has run.
      - 0
      - 264,630
      - Two-stage leaves and the fourth build
+   * - top-final-4
+     - bsa_top
+     - fourth build, make final from the tree step with two-stage leaves (slice unchanged byte for byte), 12 threads: route 0 violations after two antenna rounds (59 minutes), ECO from -1.010 ns (71 minutes), patch sized up two drivers over 0.75 ns on the one setup miss left (-0.573 ns), GDS; flow's final setup +0.068 ns, hold +0.044 ns (fast) with the test ports held as each mode holds them; flat skew 0.498 ns slow, 0.255 ns fast
+     - +0.068
+     - 0
+     - +0.222 (slow), +0.044 (fast)
+     - 0
+     - 0 (router)
+     - 733,248
+     - Two-stage leaves and the fourth build
+   * - top-signoff-5
+     - bsa_top
+     - full sign-off on the layout of top-final-4 (10 cores, 72 minutes): SIGNOFF PASS, 30 checks, goals included; setup +0.068 ns (func, slow), hold +0.040 ns (fast), clock slew 97.9 ps at typical (no pin over 150), IR 0.40%, power 154.7 mW, coverage 98.7% / 98.8%; recorded in signoff.csv. A first start of this run was stopped after three minutes, since its pending rows for slack and clocks no longer had a miss under them (both checks passed), and restarted without them
+     - +0.068
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 733,250
+     - Two-stage leaves and the fourth build

@@ -18,16 +18,16 @@ bsa_slice,wire_length_um,898623
 bsa_top,bench_cycles,12031
 bsa_top,bench_dropped_pulses,0
 bsa_top,bench_frame_cycles,256
-bsa_top,cell_area_um2,720564
+bsa_top,cell_area_um2,733248
 bsa_top,core_area_um2,4.55775e+06
 bsa_top,die_area_um2,4.59433e+06
-bsa_top,excepted_endpoints,9610
+bsa_top,excepted_endpoints,9588
 bsa_top,exceptions,16
-bsa_top,hold_slack_ns,0.028864
+bsa_top,hold_slack_ns,0.040177
 bsa_top,max_delays_ns,7.353
 bsa_top,period_ns,7.353
-bsa_top,power_mw,153.886
-bsa_top,setup_slack_ns,-0.529094
+bsa_top,power_mw,154.726
+bsa_top,setup_slack_ns,0.067907
 bsa_top,synth_cells,20168
-bsa_top,timed_endpoints,44114
-bsa_top,wire_length_um,3.13195e+06
+bsa_top,timed_endpoints,43539
+bsa_top,wire_length_um,3.12888e+06

@@ -21,33 +21,37 @@ the layout pictures and report excerpts.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (*Huia-BSA
-specification*, section *RTL freeze*); one change followed under the
-freeze rule (C1 in *Design review*, section *Changes after RTL freeze*).
+The RTL is frozen (*Huia-BSA specification*, section *RTL freeze*); one
+change followed under the freeze rule (C1 in *Design review*, section
+*Changes after RTL freeze*).
 
-The figures come from the third build (`runs/third_build.rst`), made by the
-flow as it stands from commit `a22afd9` on; later commits change only
-records, documents and the probe and hand-off scripts. That build has:
+The figures come from the fourth build (`runs/fourth_build.rst`), made by
+the flow as it stands from commit `8b0f700` on; later commits change only
+records, documents and the excerpt scripts. Against the third build it
+changes the top's clock tree step and the patch stage:
 
-- the top's outline is solved for 52% with whole rows at 3:2: a 26.88 um
-  west channel, 2625.12 x 1750.14 um (4,594,328 um2 against the goal of
-  4,605,000 um2), 52.5% after global placement;
-- every clock gate of the top is copied so that each copy drives about
-  four registers, the free registers get leaf buffers of their own, and
-  the tree builder sees only these leaf drivers, so every register passes
-  the same number of stages; a hub buffer at the die centre clocks the
-  four slice pins together;
-- both abstracts carry pin antenna data;
-- the bench has four runs for requests that meet on one resource, and the
-  model follows the interface where it did not.
+- every register's clock pin is driven by an `sg13g2_buf_4` amid up to
+  eight registers, behind either a copy of its clock gate or, for free
+  registers, a first-stage buffer, so that gated and free registers pass
+  the same 13 stages below a hub buffer at the die centre and the clock
+  slew at the registers stays within its limit;
+- the slice branches are `sg13g2_buf_16`, and the matcher memories hang
+  on a free group's first stage;
+- the electrical repair after the tree keeps the 0.75 ns transition limit
+  of placement, and the patch stage sizes up drivers over that limit on
+  paths that miss setup after the ECO;
+- the slice budgets its scan ports at 12 ns in `shift` (the top's 10 ns
+  and 2 ns for the route between them).
 
-The figures below name their runs. The slice of this build is the layout
-of run `slice-final-3` byte for byte and is signed off with its goal
-(`slice-signoff-4`) and at release (`slice-release-1`). The top of this
-build (`top-final-3`) is routed to GDS, and its sign-off run
-`top-signoff-4` gives SIGNOFF FAIL: 28 checks pass, goals included, and
-setup (-0.529 ns) and the clock slew limit fail. The top's last sign-off
-PASS is the second build's (`top-signoff-3`, on the first outline).
+The slice of this build is the layout of run `slice-final-3` byte for
+byte, signed off as `slice-signoff-5` (and at release as
+`slice-release-1` before the scan budget change). The top is run
+`top-final-4`, signed off as `top-signoff-5`.
+
+Both levels give **SIGNOFF PASS** on this build, and every project check
+of `make check-own` passes on the same layouts. The build was made by
+`make` in a build folder that kept the stages before the top's clock
+tree; the rebuild from a clean clone for release 1.0 has not been run.
 
 ## Targets
 
@@ -55,67 +59,50 @@ PASS is the second build's (`top-signoff-3`, on the first outline).
 |---|---|---|---|
 | frame spacing of the workload | at most 256 cycles | 256 | bench `workload` |
 | pulses lost in the workload | 0 | 0 | bench `workload` |
-| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-4` |
-| top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-final-3` |
-| utilization after global placement | 52% | slice 52.5%, top 52.5% | `make check-utilization`, `top-final-3` |
-| slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-signoff-4` |
-| slice sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | `slice-signoff-4`, `slice-release-1` |
-| top setup, func slow | 0 | -0.529 ns (fail); flat -0.529 ns | `top-signoff-4`; `make check-flat-timing` |
-| top hold, worst mode and corner | 0 | +0.029 ns (fast); flat +0.029 ns | `top-signoff-4`; `make check-flat-timing` |
-| clock slew, typical corner | at most 150 ps | 255.1 ps (fail) | `top-signoff-4` |
-| top sign-off | SIGNOFF PASS | third build FAIL, 28 checks pass, slack and clocks fail; second build PASS, 30 checks | `top-signoff-4`; `top-signoff-3` |
-| core-clock insertion, flat | at most 5.1 ns | 3.650 ns slow, 1.572 ns fast | `make check-clock-report` on `top-final-3` |
-| core-clock skew, flat | at most 0.6 ns | 0.677 ns slow (fail), 0.302 ns fast | `make check-clock-report` on `top-final-3` |
-| hold buffers | under 10% of cell area | slice 2.44%, top 0.81% | `make check-hold-buffers` on `top-final-3` |
-| TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains) | `make check-own` on `top-final-3` |
-| static IR drop | 1.5% per level | slice 0.11%; top 0.37% | `slice-signoff-4`, `top-signoff-4` |
-| DRC, LVS, routing, antenna, electrical | clean | clean at both levels | `slice-signoff-4`, `top-signoff-4` |
-| power at the workload | | slice 31.0 mW; top 153.9 mW with the slices | `slice-signoff-4`, `top-signoff-4` |
-| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.8% with the four new runs | `slice-signoff-4`; function checks of the working tree |
+| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-5` |
+| top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-signoff-5` |
+| utilization after global placement | 52% | slice 52.5%, top 52.5% | `make check-utilization` on `top-final-4` |
+| slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-signoff-5` |
+| slice sign-off | SIGNOFF PASS | PASS, 29 checks | `slice-signoff-5` |
+| top setup, hold (worst mode and corner) | 0 | +0.068 ns (func slow), +0.040 ns (fast); flat +0.068 ns (func slow), +0.054 ns (fast) | `top-signoff-5`; `make check-flat-timing` |
+| clock slew, typical corner | at most 150 ps | 97.9 ps, no pin over (255.1 ps on the third build) | `top-signoff-5` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | `top-signoff-5` |
+| core-clock insertion, flat | at most 5.1 ns | 3.693 ns slow, 1.609 ns fast | `make check-clock-report` on `top-final-4` |
+| core-clock skew, flat | at most 0.6 ns | 0.498 ns slow, 0.255 ns fast | `make check-clock-report` on `top-final-4` |
+| hold buffers | under 10% of cell area | slice 2.44%, top 0.78% | `make check-hold-buffers` on `top-final-4` |
+| TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains) | `make check-own` checks on `top-final-4` |
+| slice budgets in the assembled design | pass | pass, least margin 0.047 ns (slice 2's clock pin, slow) | `make check-slice-budgets` on `top-final-4` |
+| static IR drop | 1.5% per level | slice 0.11%; top 0.40% | `slice-signoff-5`, `top-signoff-5` |
+| DRC, LVS, routing, antenna, electrical | clean | clean at both levels | `slice-signoff-5`, `top-signoff-5` |
+| power at the workload | | slice 31.0 mW; top 154.7 mW with the slices | `slice-signoff-5`, `top-signoff-5` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.8% | `slice-signoff-5`, `top-signoff-5` |
 
-Excerpts: `runs/excerpts/flat_checks.txt` (flat timing and the flat
-clock report), `bsa_top_clock_tree.txt` (the tree as built),
-`slice_budgets_check.txt`, `bsa_top_readback.txt` and
-`bsa_top_density.txt`.
+Excerpts in `runs/excerpts/`: `flat_checks.txt` (flat timing, the flat
+clock report and the other own checks), `bsa_top_clock_tree.txt` (the
+tree as built), `bsa_top_signoff.txt` and `bsa_top_worst_paths.txt`,
+`slice_budgets_check.txt`, `bsa_top_readback.txt`,
+`bsa_top_density.txt` and `bsa_top_antenna_probe.txt`.
 
 ## Closed and open
 
-Closed in this build: the top's utilization (52.5%, was 50.6%), the
-die-area goals, the slice pins' spread (0.013 ns), and antenna data on
-both abstracts.
+Closed in this build: flat core-clock skew (0.498 ns slow, after three
+trees that missed), setup and hold at the top and flat, the typical
+corner's clock slew, and the slice budgets.
 
-Open (`signoff/pending` holds each with its figure and cause):
+Open (`signoff/pending` holds the project's own row with its figure and
+cause):
 
-- flat setup -0.529 ns at the slow corner on the third build's top: the
-  enable of a drain-sequencer entry gate now reaches 19 gate copies
-  across 900 um, and the electrical repair after the tree buffered it
-  with `sg13g2_buf_1` chains (routed slews up to 1.45 ns), since the
-  0.75 ns transition limit of placement is not in force at the tree step;
-- flat core-clock skew 0.677 ns at the slow corner against 0.6 ns (0.856
-  ns on the second build). The slices now agree within 0.013 ns; the
-  top's registers span 3.167 to 3.645 ns after routing against 3.171 to
-  3.476 ns at the tree step, because the `sg13g2_buf_1` leaves and the
-  sparse entry groups' gate copies came out 0.11 to 0.18 ns later than
-  estimated, and the matcher memories' clock pins are 0.15 and 0.31 ns
-  early (`runs/third_build.rst`);
-- clock slew at the typical corner, 255.1 ps against 150 ps on 2,077 of
-  the top's 7,342 clock pins (sign-off run `top-signoff-4`): the gate
-  copies are `sg13g2_slgcp_1`, the kit's only clock gate, of drive 1, and
-  drive about four registers each;
-- the slice budgets check: the scan ports in `shift` (the top's and the
-  slice's budgets leave no room for the route between them), and slice 2
-  at the edge of its clock window;
-- the read-back of the top's Liberty view, up to 0.43 ns optimistic at
-  the slow corner, because the view carries no derates;
-- the release run of `make signoff` from a clean clone, and
-  `signoff run --release` at the top, have not been run;
+- the read-back of the top's Liberty view, up to 0.36 ns optimistic at
+  the slow corner, because the view carries no derates and a reader's
+  derate does not reach a model's setup and hold arcs;
+- release 1.0: `make signoff` from a clean clone of the release commit
+  and `signoff run --release` at the top have not been run;
 - probes, not the sign-off command's checks: every metal layer under the
   kit's density minimums (the block is delivered unfilled for chip-level
   fill; `runs/excerpts/bsa_top_density.txt`), and the stricter antenna
-  deck's 2 markers over 220 (worst 228.5, inside a slice by its pin
-  edge; `runs/excerpts/bsa_top_antenna_probe.txt`).
-
-The next build's fixes are listed at the end of `runs/third_build.rst`.
+  deck's 2 markers over 220 (worst 242.2, inside slice 0 beside its
+  `pulse_first[31]` and `pulse_close[0]` pins; 228.5 on the third build;
+  `runs/excerpts/bsa_top_antenna_probe.txt`), whose cause was not found.
 
 ## Rebuilding and hand-off
 
