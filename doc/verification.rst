@@ -170,7 +170,9 @@ three random start states and from all ones. The four collision runs
 come from a function-check run of the sign-off command on the working
 tree, with the model and bench of this revision, in which the twelve runs
 pass again with the same cycle counts. The collision runs have not yet
-been simulated on the netlists.
+been simulated on the netlists; the twelve runs pass on the fourth
+build's synthesized and final netlists from the same start states (run
+top-signoff-5).
 
 The workload gives ``frame_cycles`` 256 and ``dropped_pulses`` 0 on the
 RTL, against the specification's goals of at most 256 and 0 (runs
@@ -188,7 +190,7 @@ level      runs    lines                branches             run
 =========  ======  ===================  ===================  =======================
 bsa_top    12      98.7% (913 of 925)   98.5% (335 of 340)   top-signoff-3
 bsa_top    16      98.7% (913 of 925)   98.8% (336 of 340)   function check, working
-                                                             tree
+                                                             tree; top-signoff-5
 bsa_slice  12      96.2% (300 of 312)   95.6% (86 of 90)     slice-signoff-3
 =========  ======  ===================  ===================  =======================
 
@@ -207,7 +209,8 @@ The sign-off command draws 30 mutants over all modules and 20 in control
 logic at each level. The rows with twelve runs are the figures of runs
 top-signoff-3 and slice-signoff-3, and the fresh run on commit ``faad236``
 draws and catches the same ones. The rows with sixteen runs come from the
-function-check run on the working tree, which draws the same mutants.
+function-check run on the working tree, which draws the same mutants, and
+the fourth build's sign-off run top-signoff-5 gives the same figures.
 
 =========  ====  =======  ===========  ====  =================  ==========
 level      runs  draw     caught       bar   proved equivalent  set aside
@@ -372,17 +375,20 @@ Other simulations
 both resets for their minimum length from an unknown start, and fails if
 ``drn_valid``, ``drn_last``, ``hreadyout`` or ``hresp`` is unknown in the 200
 cycles after release or during a register read. It passes on the RTL and
-on both netlists of slice-signoff-3 and top-signoff-3. Without the resets
+on both netlists of slice-signoff-3 and top-signoff-3, and of
+slice-signoff-5 and top-signoff-5 (fourth build). Without the resets
 it reports 2,146 unknown outputs on the RTL, which is how the check was
 seen to fail.
 
 ``tests/scan`` shifts a pattern through every scan chain of the final
-netlists. On the layouts of slice-signoff-3 and top-signoff-3 it passes
-for the slice's two chains alone and for all 12 chains of the top, whose
-17,078 flops shift without a wrong bit.
+netlists. On the layouts of slice-signoff-3 and top-signoff-3, and again
+on those of slice-signoff-5 and top-signoff-5, it passes for the slice's
+two chains alone and for all 12 chains of the top, whose 17,078 flops
+shift without a wrong bit.
 
 Both are among the project's own checks of the second build (record
-*Header path, slice-edge antennas and the second build*).
+*Header path, slice-edge antennas and the second build*) and of the fourth
+(record *Two-stage leaves and the fourth build*).
 
 
 Not run
