@@ -186,3 +186,15 @@ um2 (``runs/excerpts/bsa_top_antenna_probe.txt``). The slice is unchanged,
 so the rise comes from the top's wires on those nets. The sign-off
 antenna check passes; the cause of the pair was not found in this build,
 and it stays listed.
+
+Left for release 1.0
+--------------------
+
+The fourth build was made by ``make`` in a build folder that kept every
+stage before the top's clock tree. Release 1.0 needs ``make signoff``
+from a clean clone of the release commit, then ``signoff run --release``
+at both levels and the tag. From this build's stage times (slice 21
+minutes to its views; top about 2 hours 40 minutes from synthesis, of
+which detailed routing 59, the ECO 71 and the patch 17; sign-off 11 and
+72 minutes; own checks about 20), that run takes about five hours at the
+pinned thread counts.
