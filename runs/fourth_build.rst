@@ -183,9 +183,18 @@ them over 220, worst 242.2 (228.5 on the third build), at the same place:
 ``pulse_first[31]``, ``pulse_first[30]`` and ``pulse_close[0]`` pins,
 whose abstract carries ANTENNAGATEAREA 0.1092 and ANTENNADIFFAREA 2.0154
 um2 (``runs/excerpts/bsa_top_antenna_probe.txt``). The slice is unchanged,
-so the rise comes from the top's wires on those nets. The sign-off
-antenna check passes; the cause of the pair was not found in this build,
-and it stays listed.
+so the rise comes from the top's wires on those nets. The marker's values
+(the deck's report) give the gate 0.055 um2 and a cumulative ratio at
+Metal4 of 242.2, of which Metal4 gives 196.1, Metal3 36.3 and Metal1 and
+Metal2 9.8, and they count no diode below Metal4 (``has_diode`` 0),
+although the abstract gives the pin 2.0154 um2 of diffusion. Read from
+these values, and not traced in the layout: the gate's net runs 55.7 um
+of Metal4 inside the slice from its pin, the slice's diode on that input
+is not joined to it below Metal4, and the top, which reads the pin's
+diffusion from the abstract, adds no diode of its own. A fix would be in
+the slice (its diode joined below Metal4, or the first gate at the pin),
+which rebuilds both levels; it was not made. The sign-off antenna check
+passes, and the pair stays listed.
 
 Left for release 1.0
 --------------------

@@ -102,7 +102,9 @@ cause):
   fill; `runs/excerpts/bsa_top_density.txt`), and the stricter antenna
   deck's 2 markers over 220 (worst 242.2, inside slice 0 beside its
   `pulse_first[31]` and `pulse_close[0]` pins; 228.5 on the third build;
-  `runs/excerpts/bsa_top_antenna_probe.txt`), whose cause was not found.
+  `runs/excerpts/bsa_top_antenna_probe.txt`): the deck counts no diode
+  below Metal4 on a net that runs 55.7 um of the slice's Metal4 from its
+  pin (`runs/fourth_build.rst`); a fix in the slice was not made.
 
 ## Rebuilding and hand-off
 
