@@ -155,7 +155,8 @@ ns (fast, ``smp_data[82]`` into ``u_distributor.data_q[82]_reg``), clock
 slew 97.9 ps at the typical corner with no pin over 150 ps (255.1 ps and
 2,077 pins over on the third build), IR drop 0.40%, power 154.7 mW,
 coverage 98.7% of lines and 98.8% of branches. The slice's run
-``slice-signoff-5`` passes with 29 checks. Its first start was stopped
+``slice-signoff-5`` passes with 29 checks, and ``signoff run --release``
+on the same slice (slice-release-2) passes with 30. Its first start was stopped
 after three minutes: the pending rows for the top's slack and clocks no
 longer had a miss under them, which the command fails, so the rows were
 taken out and the run started again.

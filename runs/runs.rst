@@ -420,3 +420,13 @@ the stage that measures them has run.
      - 0
      - 733,250
      - Two-stage leaves and the fourth build
+   * - slice-release-2
+     - bsa_slice
+     - signoff run --release on the slice of the fourth build (the layout of slice-final-3) with the scan ports budgeted at 12 ns in shift: SIGNOFF PASS, 30 checks (record included)
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,630
+     - Two-stage leaves and the fourth build

@@ -44,8 +44,8 @@ changes the top's clock tree step and the patch stage:
   and 2 ns for the route between them).
 
 The slice of this build is the layout of run `slice-final-3` byte for
-byte, signed off as `slice-signoff-5` (and at release as
-`slice-release-1` before the scan budget change). The top is run
+byte, signed off as `slice-signoff-5` and at release as
+`slice-release-2`. The top is run
 `top-final-4`, signed off as `top-signoff-5`.
 
 Both levels give **SIGNOFF PASS** on this build, and every project check
@@ -63,7 +63,7 @@ tree; the rebuild from a clean clone for release 1.0 has not been run.
 | top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-signoff-5` |
 | utilization after global placement | 52% | slice 52.5%, top 52.5% | `make check-utilization` on `top-final-4` |
 | slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-signoff-5` |
-| slice sign-off | SIGNOFF PASS | PASS, 29 checks | `slice-signoff-5` |
+| slice sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | `slice-signoff-5`, `slice-release-2` |
 | top setup, hold (worst mode and corner) | 0 | +0.068 ns (func slow), +0.040 ns (fast); flat +0.068 ns (func slow), +0.054 ns (fast) | `top-signoff-5`; `make check-flat-timing` |
 | clock slew, typical corner | at most 150 ps | 97.9 ps, no pin over (255.1 ps on the third build) | `top-signoff-5` |
 | top sign-off | SIGNOFF PASS | PASS, 30 checks | `top-signoff-5` |
