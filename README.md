@@ -119,7 +119,9 @@ floorplan check with its bad input, and the four-state reset simulation
 with its bad input.
 
 `make final` builds both levels to GDS (the slice first, since the top
-uses its views; each stage reruns only when its inputs' content changes),
+uses its views; each stage reruns only when its inputs' content changes;
+the slice's stages run at 8 threads and the top's at 12, pinned in the
+Makefile, since a run repeats exactly only at a fixed count),
 and `make signoff` does that, runs the sign-off command on each level and
 then `make check-own`, the project's own checks: flat timing across both
 levels at three corners, the flat clock report, hold-buffer share,
