@@ -180,22 +180,21 @@ no layer over a maximum (``runs/excerpts/bsa_top_density.txt``).
 ``make antenna-probe`` (the stricter copy of the kit's antenna deck):
 12 markers at the cumulative Metal4 ratio (6 on the third build), 2 of
 them over 220, worst 242.2 (228.5 on the third build), at the same place:
-1137.74, 1148.11 um, 55.7 um inside ``u_slice0``'s pin edge beside its
-``pulse_first[31]``, ``pulse_first[30]`` and ``pulse_close[0]`` pins,
-whose abstract carries ANTENNAGATEAREA 0.1092 and ANTENNADIFFAREA 2.0154
-um2 (``runs/excerpts/bsa_top_antenna_probe.txt``). The slice is unchanged,
-so the rise comes from the top's wires on those nets. The marker's values
-(the deck's report) give the gate 0.055 um2 and a cumulative ratio at
-Metal4 of 242.2, of which Metal4 gives 196.1, Metal3 36.3 and Metal1 and
-Metal2 9.8, and they count no diode below Metal4 (``has_diode`` 0),
-although the abstract gives the pin 2.0154 um2 of diffusion. Read from
-these values, and not traced in the layout: the gate's net runs 55.7 um
-of Metal4 inside the slice from its pin, the slice's diode on that input
-is not joined to it below Metal4, and the top, which reads the pin's
-diffusion from the abstract, adds no diode of its own. A fix would be in
-the slice (its diode joined below Metal4, or the first gate at the pin),
-which rebuilds both levels; it was not made. The sign-off antenna check
-passes, and the pair stays listed.
+1137.74, 1148.11 um, 55.7 um inside ``u_slice0``'s pin edge
+(``runs/excerpts/bsa_top_antenna_probe.txt``). Traced in the slice's
+routed database: the gate is the input of ``hold9389``, a hold delay cell
+that the slice's ECO put on ``pulse_first[22]`` right behind the pin. The
+pin's net runs 54 um of Metal4 from the pin edge, and its diode
+``antenna_58`` stands 24 um from the delay cell and joins the net only
+through a Metal5 jumper (Metal3, Via4, 3.8 um of Metal5, Via4, Metal3).
+The stricter deck counts a diode only where it joins below the layer
+checked, so at Metal4 it sees the gate (0.055 um2) with no diode and a
+cumulative ratio of 242.2 (Metal4 196.1, Metal3 36.3, Metal1 and Metal2
+9.8). The slice is unchanged, so the rise from 228.5 comes from the top's
+wire on that net outside the slice. A fix is in the slice (diodes
+abutting the gate they protect, so that they join it on Metal1 or
+Metal2), which rebuilds both levels; it was not made. The sign-off
+antenna check passes, and the pair stays listed.
 
 Left for release 1.0
 --------------------

@@ -100,11 +100,12 @@ cause):
 - probes, not the sign-off command's checks: every metal layer under the
   kit's density minimums (the block is delivered unfilled for chip-level
   fill; `runs/excerpts/bsa_top_density.txt`), and the stricter antenna
-  deck's 2 markers over 220 (worst 242.2, inside slice 0 beside its
-  `pulse_first[31]` and `pulse_close[0]` pins; 228.5 on the third build;
-  `runs/excerpts/bsa_top_antenna_probe.txt`): the deck counts no diode
-  below Metal4 on a net that runs 55.7 um of the slice's Metal4 from its
-  pin (`runs/fourth_build.rst`); a fix in the slice was not made.
+  deck's 2 markers over 220 (worst 242.2, inside slice 0 by its pin
+  edge; 228.5 on the third build;
+  `runs/excerpts/bsa_top_antenna_probe.txt`): inside the slice, the
+  diode on `pulse_first[22]` joins its gate only through a Metal5 jumper,
+  which the stricter deck does not count at Metal4
+  (`runs/fourth_build.rst`); a fix in the slice was not made.
 
 ## Rebuilding and hand-off
 
