@@ -199,10 +199,14 @@ antenna check passes, and the pair stays listed.
 Left for release 1.0
 --------------------
 
+``signoff run --release`` passes at both levels on this build:
+slice-release-2 (30 checks) and top-release-1 (31 checks, 71 minutes on
+10 cores; at release only the design's own twelve runs count, coverage
+98.7% of lines and 98.5% of branches, mutants 27 of 30 and 16 of 20).
 The fourth build was made by ``make`` in a build folder that kept every
-stage before the top's clock tree. Release 1.0 needs ``make signoff``
-from a clean clone of the release commit, then ``signoff run --release``
-at both levels and the tag. From this build's stage times (slice 21
+stage before the top's clock tree. Release 1.0 still needs ``make
+signoff`` from a clean clone of the release commit, its sign-off runs at
+release, and the tag. From this build's stage times (slice 21
 minutes to its views; top about 2 hours 40 minutes from synthesis, of
 which detailed routing 59, the ECO 71 and the patch 17; sign-off 11 and
 72 minutes; own checks about 20), that run takes about five hours at the

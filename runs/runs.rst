@@ -430,3 +430,13 @@ the stage that measures them has run.
      - 0
      - 264,630
      - Two-stage leaves and the fourth build
+   * - top-release-1
+     - bsa_top
+     - signoff run --release on the layout of top-final-4 (10 cores, 71 minutes): SIGNOFF PASS, 31 checks (record included); at release only the design's own twelve runs count: coverage 98.7% / 98.5%, mutants 27 of 30 and 16 of 20 (survivor 90 stands, as listed in Huia-BSA verification)
+     - +0.068
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 733,250
+     - Two-stage leaves and the fourth build

@@ -46,7 +46,8 @@ changes the top's clock tree step and the patch stage:
 The slice of this build is the layout of run `slice-final-3` byte for
 byte, signed off as `slice-signoff-5` and at release as
 `slice-release-2`. The top is run
-`top-final-4`, signed off as `top-signoff-5`.
+`top-final-4`, signed off as `top-signoff-5` and at release as
+`top-release-1`.
 
 Both levels give **SIGNOFF PASS** on this build, and every project check
 of `make check-own` passes on the same layouts. The build was made by
@@ -66,7 +67,7 @@ tree; the rebuild from a clean clone for release 1.0 has not been run.
 | slice sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | `slice-signoff-5`, `slice-release-2` |
 | top setup, hold (worst mode and corner) | 0 | +0.068 ns (func slow), +0.040 ns (fast); flat +0.068 ns (func slow), +0.054 ns (fast) | `top-signoff-5`; `make check-flat-timing` |
 | clock slew, typical corner | at most 150 ps | 97.9 ps, no pin over (255.1 ps on the third build) | `top-signoff-5` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | `top-signoff-5` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 checks | `top-signoff-5`, `top-release-1` |
 | core-clock insertion, flat | at most 5.1 ns | 3.693 ns slow, 1.609 ns fast | `make check-clock-report` on `top-final-4` |
 | core-clock skew, flat | at most 0.6 ns | 0.498 ns slow, 0.255 ns fast | `make check-clock-report` on `top-final-4` |
 | hold buffers | under 10% of cell area | slice 2.44%, top 0.78% | `make check-hold-buffers` on `top-final-4` |
@@ -95,8 +96,10 @@ cause):
 - the read-back of the top's Liberty view, up to 0.36 ns optimistic at
   the slow corner, because the view carries no derates and a reader's
   derate does not reach a model's setup and hold arcs;
-- release 1.0: `make signoff` from a clean clone of the release commit
-  and `signoff run --release` at the top have not been run;
+- release 1.0: `signoff run --release` passes at both levels on this
+  build (`slice-release-2`, `top-release-1`), but `make signoff` from a
+  clean clone of the release commit has not been run, so no release
+  commit is named and no tag is set;
 - probes, not the sign-off command's checks: every metal layer under the
   kit's density minimums (the block is delivered unfilled for chip-level
   fill; `runs/excerpts/bsa_top_density.txt`), and the stricter antenna
