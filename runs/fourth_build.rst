@@ -196,6 +196,71 @@ abutting the gate they protect, so that they join it on Metal1 or
 Metal2), which rebuilds both levels; it was not made. The sign-off
 antenna check passes, and the pair stays listed.
 
+Commands and tool lines
+-----------------------
+
+Commands, in this order (from the checkout, build folder kept from the
+third build): ``make bsa_slice-views``, ``signoff run
+signoff/bsa_slice.toml -j 3 --record``, ``make final`` (run twice: the
+second after the patch stage's change), ``signoff run
+signoff/bsa_top.toml -j 10 --record``, ``make check-hold-buffers
+check-tm2-spacing check-scan-shift check-utilization check-reset-x
+check-reset-x-netlist``, ``make check-flat-timing check-clock-report``,
+``make handoff``, ``make check-slice-budgets``, ``make handoff-readback``,
+``make pin-tables``, ``make density-probe``, ``make antenna-probe``, and
+``signoff run --release`` at both levels with their own ``--out``. Lines
+as the tools printed them:
+
+::
+
+   clock trunk: 9 buffers over 2172 um
+   leaf drivers on clock_top_root_net: 1143 gate copies, 257 drivers for 1833 free registers
+   free leaf sg13g2_buf_1: free registers 3.387 ns, gated registers 3.420 ns
+   free leaf sg13g2_buf_2: free registers 3.388 ns, gated registers 3.420 ns
+   free leaf sg13g2_dlygate4sd1_1: free registers 3.496 ns, gated registers 3.420 ns
+   clock balance 0: top registers 3.412 ns, slice registers 3.007 ns
+   clock balance 1: top registers 3.374 ns, slice registers 3.160 ns
+   clock balance 2: top registers 3.374 ns, slice registers 3.258 ns
+   clock balance 3: top registers 3.374 ns, slice registers 3.357 ns
+   bsa_top route: 3559.84 s, 5819480 kB
+   before: setup -1.010 ns, hold -0.019 ns, 29 electrical violations, 0 antenna nets
+   nets routed again: 1266
+   bsa_top eco: 4272.96 s, 6835504 kB
+   drivers within the margins: 2
+   register inputs within the hold margin that get a cell: 0
+   sized up: fanout26580/X to sg13g2_buf_2
+   sized up: fanout27273/X to sg13g2_buf_2
+   nets routed again: 3
+   wns max -0.525
+   tns max -25.426
+   slow setup -0.525 hold 0.222
+   fast setup 2.417 hold 0.044
+   slice_signoff.log:SIGNOFF PASS bsa_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   top_signoff.log:SIGNOFF PASS bsa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   slice_release.log:SIGNOFF PASS bsa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   top_release.log:SIGNOFF PASS bsa_top: 31 passed; not applicable: frozen, rebuilt, faults
+   slow insertion  3.693 ns, at most 5.1 ns: PASS
+   slow skew       0.498 ns, at most 0.6 ns: PASS
+   fast insertion  1.609 ns, at most 5.1 ns: PASS
+   fast skew       0.255 ns, at most 0.6 ns: PASS
+   func slow slice budgets: PASS
+   shift slow slice budgets: PASS
+   func fast slice budgets: PASS
+   shift fast slice budgets: PASS
+   60 markers in build/notes/antenna/bsa_top.lyrdb
+   Ant.b_Metal3     markers   6  worst ratio  209.0  over 220:   0  worst at 1512.69,1098.755
+   Ant.b_Metal4     markers  12  worst ratio  242.2  over 220:   2  worst at 1137.74,1148.11
+   slow view against flat, within 0.05 ns: 17 of 21 port checks off, FAIL
+   fast view against flat, within 0.05 ns: 12 of 21 port checks off, FAIL
+
+The flow's final report prints setup with the test ports free. Before
+the patch it read -0.573 ns on ``u_drain_sequencer.overrun[14]_reg/D`` (a
+real path) and -0.53 ns on gate copies' ``SCE`` pins; after it, -0.525 ns
+on the ``SCE`` pins alone, a path that neither mode has. With the test
+ports held as each mode holds them, the final database reads +0.068 ns
+(slow) and hold +0.044 ns (fast).
+
+
 Left for release 1.0
 --------------------
 

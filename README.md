@@ -90,8 +90,8 @@ Closed in this build: flat core-clock skew (0.498 ns slow, after three
 trees that missed), setup and hold at the top and flat, the typical
 corner's clock slew, and the slice budgets.
 
-Open (`signoff/pending` holds the project's own row with its figure and
-cause):
+Open (`signoff/pending` holds the read-back and the antenna probe's pair,
+each with its figure and cause):
 
 - the read-back of the top's Liberty view, up to 0.36 ns optimistic at
   the slow corner, because the view carries no derates and a reader's
