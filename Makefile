@@ -1,9 +1,12 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-# threads per level, pinned, since a run repeats exactly only at a fixed
-# count: the top's stages run alone after the slice's
+# threads per stage, pinned, since a run repeats exactly only at a fixed
+# count: 8 for the slice and for the top up to placement, 12 for the top
+# from its clock tree on (its stages run alone after the slice's); these
+# are the counts at which the fourth build's databases were made
 THREADS := 8
 TOP_THREADS := 12
+TOP_EARLY_STAGES := floorplan scan pdn place
 export THREADS
 export TMPDIR := /tmp
 
@@ -47,7 +50,7 @@ endef
 # openroad stage: level, script, log name, more settings
 define openroad
 @mkdir -p build/$(1)/logs
-LEVEL=$(1) THREADS=$(if $(filter bsa_top,$(1)),$(TOP_THREADS),$(THREADS)) $(4) $(TIME) -o build/$(1)/logs/$(3).time openroad -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1 \
+LEVEL=$(1) THREADS=$(if $(and $(filter bsa_top,$(1)),$(filter-out $(TOP_EARLY_STAGES),$(3))),$(TOP_THREADS),$(THREADS)) $(4) $(TIME) -o build/$(1)/logs/$(3).time openroad -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1 \
 	|| (tail -20 build/$(1)/logs/$(3).log; exit 1)
 @echo "$(1) $(3): $$(cat build/$(1)/logs/$(3).time)"
 endef
@@ -259,10 +262,22 @@ handoff-readback: handoff
 	done; exit $$status
 
 # the full sign-off: every level to GDS, the sign-off command on each, and
-# the project's own checks
-signoff: final
-	signoff run signoff/bsa_slice.toml
-	signoff run signoff/bsa_top.toml
+# the project's own checks, which read the sign-off runs' netlists and
+# parasitics. With make -j2 the slice's run goes on beside the top's
+# stages. SIGNOFF_ARGS adds options to both runs: --release --record for
+# a release.
+SIGNOFF_ARGS ?=
+SIGNOFF_CORES := 3
+TOP_SIGNOFF_CORES := 10
+.PHONY: signoff-bsa_slice signoff-bsa_top
+
+signoff-bsa_slice: bsa_slice-final
+	signoff run signoff/bsa_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-bsa_top: final
+	signoff run signoff/bsa_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff: signoff-bsa_slice signoff-bsa_top
 	$(MAKE) check-own
 
 # continuous integration: function at both levels, the slice placed, the
