@@ -264,8 +264,8 @@ handoff-readback: handoff
 # the full sign-off: every level to GDS, the sign-off command on each, and
 # the project's own checks, which read the sign-off runs' netlists and
 # parasitics. With make -j2 the slice's run goes on beside the top's
-# stages. SIGNOFF_ARGS adds options to both runs: --release --record for
-# a release.
+# stages. SIGNOFF_ARGS adds options to both runs: --release for a release
+# (the command takes --record only in a run without --release).
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 3
 TOP_SIGNOFF_CORES := 10
