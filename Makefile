@@ -215,6 +215,28 @@ $(TOP_VIEWS) &: build/bsa_top/views.hash build/bsa_top/final.odb
 	$(call openroad,bsa_top,flow/views.tcl,views_typ,CORNER=typ)
 	$(call openroad,bsa_top,flow/views.tcl,views_fast,CORNER=fast)
 
+# the top's Liberty views as handed off, written over copies of the flow's
+# views, which stay as they are: input setup and hold values measured flat
+# with the 5% derates in force, since a reader's derate does not reach a
+# model's checks, and clock-to-output delays moved to the flat netlists'
+# nominal delays, since the reader derates those arcs itself
+TOP_HANDOFF_LIBS := $(foreach corner,slow typ fast,$(HANDOFF)/bsa_top_$(corner).lib)
+view_inputs = $(foreach level,$(LEVELS),$(subst %,$(level),$(FLAT_NETLIST)) \
+	$(foreach cells,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(subst %,$(level),$(FLAT_PARASITICS))/$(cells).spef))
+
+$(HANDOFF)/logs/top_views.hash: $(filter %.lib,$(TOP_VIEWS)) FORCE
+	$(call stamp,$@,scripts/derate_view.tcl scripts/flat_design.tcl constraints/bsa_top_func.sdc constraints/bsa_top_flow.sdc \
+		$(filter %.lib,$(TOP_VIEWS)) $(view_inputs))
+
+$(TOP_HANDOFF_LIBS) &: $(HANDOFF)/logs/top_views.hash
+	@for corner in slow typ fast; do \
+		$(flat_inputs) CORNER=$$corner VIEW=build/bsa_top/views/bsa_top_$$corner.lib TARGET=$(HANDOFF)/bsa_top_$$corner.lib \
+			$(TIME) -o $(HANDOFF)/logs/derate_view_$$corner.time sta -no_init -exit scripts/derate_view.tcl \
+			> $(HANDOFF)/logs/derate_view_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/logs/derate_view_$$corner.log; exit 1; }; \
+		grep -E "^($$corner:|kept|spread)" $(HANDOFF)/logs/derate_view_$$corner.log; \
+		echo "bsa_top derate_view $$corner: $$(cat $(HANDOFF)/logs/derate_view_$$corner.time)"; \
+	done
+
 # flat clock report from the sign-off command's netlists and parasitics. A
 # missed limit is written into the report and does not stop the hand-off,
 # but a report that stops short does.
@@ -234,7 +256,7 @@ $(CLOCK_REPORTS) &: $(HANDOFF)/logs/clock.hash
 		grep -q "^$$corner skew " $(HANDOFF)/core_clk_$$corner.txt || exit 1; \
 	done
 
-handoff: $(SLICE_VIEWS) $(TOP_VIEWS) $(foreach level,$(LEVELS),build/$(level)/final.gds) $(CLOCK_REPORTS)
+handoff: $(SLICE_VIEWS) $(TOP_VIEWS) $(TOP_HANDOFF_LIBS) $(foreach level,$(LEVELS),build/$(level)/final.gds) $(CLOCK_REPORTS)
 	@mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 		cp build/$$level/final.gds $(HANDOFF)/$$level.gds \
@@ -242,9 +264,10 @@ handoff: $(SLICE_VIEWS) $(TOP_VIEWS) $(foreach level,$(LEVELS),build/$(level)/fi
 		&& cp build/$$level/final_slow.spef $(HANDOFF)/$${level}_slow.spef \
 		&& cp build/$$level/final.spef $(HANDOFF)/$${level}_typ.spef \
 		&& cp build/$$level/final_fast.spef $(HANDOFF)/$${level}_fast.spef \
-		&& cp build/$$level/views/$$level.lef build/$$level/views/$${level}_{slow,typ,fast}.lib $(HANDOFF)/ \
+		&& cp build/$$level/views/$$level.lef $(HANDOFF)/ \
 		&& cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/ || exit 1; \
 	done
+	cp build/bsa_slice/views/bsa_slice_{slow,typ,fast}.lib $(HANDOFF)/
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # the top's timing view as handed off, read back in a clean session and

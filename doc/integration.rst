@@ -25,8 +25,24 @@ SPEF                              extracted parasitics of both levels
 SDC                               ``constraints/``, by mode (``func``, ``shift``)
 ================================  =============================================
 
-The slice views are built from the routed slice and used by the top. A
-chip that times the block flat reads both netlists and both sets of
+The slice views are built from the routed slice and used by the top.
+
+The top's Liberty models are written by OpenSTA from the routed top and
+then measured again on both levels' netlists and parasitics read flat,
+with the flow constraints (``func`` with ``test_mode`` and ``scan_en``
+free). Each input's setup and hold values are the worst over the block's
+registers with the 5% derates of the constraints already applied, because
+a reader's ``set_timing_derate`` does not reach a model's checks. The
+clock-to-output delays are nominal, and the reader's own derate covers
+them. All values count from the block's pins, so the chip's drivers and
+clock arrival at the pins are added once, by the chip's analysis. A chip
+that applies a derate other than 5% must correct the checks by the
+difference. The maximum delay on ``core_rst_n`` cannot be expressed in a
+model and must be timed flat or set again at the chip. Read back under
+the ``func`` constraints, the model agrees with flat timing within
+0.011 ns on every other port group at the slow and fast corners.
+
+A chip that times the block flat reads both netlists and both sets of
 parasitics: the top's SPEF first, then the slice's SPEF once per instance
 (``read_spef -path``). In that order each net across a slice edge joins
 the top's part and the slice's part; read the other way round, OpenSTA

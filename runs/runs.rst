@@ -440,3 +440,13 @@ the stage that measures them has run.
      - 0
      - 733,250
      - Two-stage leaves and the fourth build
+   * - top-views-1
+     - bsa_top
+     - the top's hand-off Liberty rewritten from the flat netlists and parasitics of top-signoff-5 (scripts/derate_view.tcl, about 200 s per corner): input checks with the 5% derates, output delays at the flat nominal delay, both without the ports' drivers; make handoff-readback 1 of 21 port checks off at each corner (core_rst_n, -1.904 ns slow), from 17 of 21 (slow) and 12 of 21 (fast)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Derates in the top's timing view

@@ -27,7 +27,8 @@ change followed under the freeze rule (C1 in *Design review*, section
 
 The figures come from the fourth build (`runs/fourth_build.rst`), made by
 the flow as it stands from commit `8b0f700` on; later commits change only
-records, documents and the excerpt scripts. Against the third build it
+records, documents, the excerpt scripts and the step that writes the
+top's hand-off Liberty. Against the third build it
 changes the top's clock tree step and the patch stage:
 
 - every register's clock pin is driven by an `sg13g2_buf_4` amid up to
@@ -93,9 +94,12 @@ corner's clock slew, and the slice budgets.
 Open (`signoff/pending` holds the read-back and the antenna probe's pair,
 each with its figure and cause):
 
-- the read-back of the top's Liberty view, up to 0.36 ns optimistic at
-  the slow corner, because the view carries no derates and a reader's
-  derate does not reach a model's setup and hold arcs;
+- the read-back of the top's Liberty view, on `core_rst_n` alone
+  (-1.904 ns at the slow corner), whose maximum delay leaves out the
+  clock latency and cannot be carried in a view; the other 20 port
+  checks agree with flat timing within 0.011 ns at both corners since
+  the hand-off view's input checks are measured flat with the derates
+  (`runs/view_derates.rst`; up to 0.36 ns optimistic before);
 - release 1.0: `signoff run --release` passes at both levels on this
   build (`slice-release-2`, `top-release-1`), but `make signoff` from a
   clean clone of the release commit has not been run, so no release
@@ -135,7 +139,9 @@ failing on its bad input. `make handoff` writes the hand-off views of
 both levels (GDS, LEF with antenna data, Liberty at three corners, the
 final netlists, SPEF at three corners, SDC by mode), the slice budgets,
 the flat clock report and a manifest with checksums into
-`build/handoff`; `make check-slice-budgets` and `make handoff-readback`
+`build/handoff`. The top's Liberty there is the flow's view with its
+input checks and output delays measured on the flat netlists, the checks
+with the 5% derates. `make check-slice-budgets` and `make handoff-readback`
 hold the assembled design to the slice budgets and the top's Liberty
 view to the flat netlists. The probes `make density-probe` and
 `make antenna-probe` run the kit's density deck and a stricter copy of
