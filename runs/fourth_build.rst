@@ -183,7 +183,9 @@ them over 220, worst 242.2 (228.5 on the third build), at the same place:
 1137.74, 1148.11 um, 55.7 um inside ``u_slice0``'s pin edge
 (``runs/excerpts/bsa_top_antenna_probe.txt``). Traced in the slice's
 routed database: the gate is the input of ``hold9389``, a hold delay cell
-that the slice's ECO put on ``pulse_first[22]`` right behind the pin. The
+on ``pulse_first[22]`` right behind the pin (the clock tree stage's hold
+repair added it, as ``runs/antenna_trial.rst`` found later, not the
+ECO). The
 pin's net runs 54 um of Metal4 from the pin edge, and its diode
 ``antenna_58`` stands 24 um from the delay cell and joins the net only
 through a Metal5 jumper (Metal3, Via4, 3.8 um of Metal5, Via4, Metal3).

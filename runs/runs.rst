@@ -450,3 +450,13 @@ the stage that measures them has run.
      - --
      - --
      - Derates in the top's timing view
+   * - slice-antenna-trial
+     - bsa_slice
+     - rebuilt from the clock tree of the fourth build with each input diode abutting its gate (241 of 241), 3 threads: route, ECO, patch, final, GDS; top GDS streamed from top-final-4's DEF with this slice: stricter antenna probe 0 markers over 220 (2 before), worst 214.0 on a top gate (242.2 before); one new slew miss of 0.93 ns at a memory input after the patch's route; not signed off
+     - +0.364
+     - 0
+     - +0.039 (flow, fast)
+     - 0
+     - 0 (router)
+     - 264,658
+     - Input diodes abutting their gates
