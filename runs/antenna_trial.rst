@@ -21,7 +21,9 @@ hold cells. The ECO's hold repair also put ``hold9612`` between
 ``scan_in[0]`` and its gate, with the diode left 31.7 um away, and the
 ECO's legalization moved the gate on ``sample_data[117]`` off its diode.
 
-A new procedure, ``place_input_diodes`` in ``flow/diodes.tcl``, gives
+The change is kept as ``runs/antenna_trial.patch`` against release 1.0,
+whose flow does not contain it. A new procedure, ``place_input_diodes``
+in ``flow/diodes.tcl``, gives
 each such gate a diode of its net that abuts it. The diode is placed
 beside the gate on the side of its input pin, else on the other side, else
 in the row above or below. It never overlaps a gate or diode that has
@@ -117,5 +119,7 @@ the kit's DRC and LVS on the new slice, and a rebuild of the top. The
 change to ``flow/grt.tcl`` also changes the top's global route stamp, so
 ``make`` would rebuild the top from its global route. The procedure's
 opening comment was reworded after the run, and its code is the one that
-was run. This is a trial, and the slice of the fourth build stays the one
-that is signed off.
+was run. This is a trial, and the slice of the fourth build, which
+release 1.0 rebuilds, stays the one that is signed off. Taking the change
+into the flow needs the slew miss mended and both levels rebuilt and
+signed off again.
