@@ -460,3 +460,43 @@ the stage that measures them has run.
      - 0 (router)
      - 264,658
      - Input diodes abutting their gates
+   * - release-1.0
+     - both
+     - make -j2 signoff SIGNOFF_ARGS=--release on a clean clone of b04e86e (4 h 52 min): both levels rebuilt to GDS byte for byte as the fourth build (34 stage outputs and views compared), sign-off at release and make check-own pass; make handoff, check-slice-budgets and pin-tables pass at d7b5e2d; handoff-readback 1 of 21 off (core_rst_n), as pending. A first start with --release --record stopped at the slice's sign-off, which refuses the pair
+     - +0.068
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 264,630 / 733,250
+     - Release 1.0
+   * - slice-release-3
+     - bsa_slice
+     - signoff run --release inside the release run: SIGNOFF PASS, 29 checks; lock not applicable, since the clone had no lock folder beside it
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,630
+     - Release 1.0
+   * - slice-release-4
+     - bsa_slice
+     - the same run again with the lock folder linked beside the clone and its own --out (451 s): SIGNOFF PASS, 30 checks, lock included
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,630
+     - Release 1.0
+   * - top-release-2
+     - bsa_top
+     - signoff run --release inside the release run (10 cores, 79 minutes): SIGNOFF PASS, 31 checks, lock and goals included; coverage 98.7% / 98.5%, mutants 27 of 30 and 16 of 20
+     - +0.068
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 733,250
+     - Release 1.0

@@ -19,41 +19,26 @@ behaviour), *Huia-BSA specification* (structure, pipelines, clocks),
 every run (`runs/runs.rst`), a record of each run that decided something,
 the layout pictures and report excerpts.
 
-## Status
+## Release 1.0
 
-The RTL is frozen (*Huia-BSA specification*, section *RTL freeze*); one
-change followed under the freeze rule (C1 in *Design review*, section
-*Changes after RTL freeze*).
+Release 1.0 is commit `d7b5e2d` (tag `v1.0`). The RTL is frozen
+(*Huia-BSA specification*, section *RTL freeze*); one change followed
+under the freeze rule (C1 in *Design review*, section *Changes after RTL
+freeze*).
 
-The figures come from the fourth build (`runs/fourth_build.rst`), made by
-the flow as it stands from commit `8b0f700` on; later commits change only
-records, documents, the excerpt scripts and the step that writes the
-top's hand-off Liberty. Against the third build it
-changes the top's clock tree step and the patch stage:
-
-- every register's clock pin is driven by an `sg13g2_buf_4` amid up to
-  eight registers, behind either a copy of its clock gate or, for free
-  registers, a first-stage buffer, so that gated and free registers pass
-  the same 13 stages below a hub buffer at the die centre and the clock
-  slew at the registers stays within its limit;
-- the slice branches are `sg13g2_buf_16`, and the matcher memories hang
-  on a free group's first stage;
-- the electrical repair after the tree keeps the 0.75 ns transition limit
-  of placement, and the patch stage sizes up drivers over that limit on
-  paths that miss setup after the ECO;
-- the slice budgets its scan ports at 12 ns in `shift` (the top's 10 ns
-  and 2 ns for the route between them).
-
-The slice of this build is the layout of run `slice-final-3` byte for
-byte, signed off as `slice-signoff-5` and at release as
-`slice-release-2`. The top is run
-`top-final-4`, signed off as `top-signoff-5` and at release as
-`top-release-1`.
-
-Both levels give **SIGNOFF PASS** on this build, and every project check
-of `make check-own` passes on the same layouts. The build was made by
-`make` in a build folder that kept the stages before the top's clock
-tree; the rebuild from a clean clone for release 1.0 has not been run.
+`make -j2 signoff SIGNOFF_ARGS=--release` rebuilt both levels from a
+clean clone to GDS, ran the sign-off command at release on each and then
+`make check-own`, in 4 hours 52 minutes (`runs/release_1.0.rst`). Every stage's
+database, netlist, GDS and view came out byte for byte as those of the
+fourth build (`runs/fourth_build.rst`), which the figures below also
+name: slice `slice-final-3`, top `top-final-4`. Both levels give
+**SIGNOFF PASS** at release (`slice-release-4`, 30 checks;
+`top-release-2`, 31 checks), and every project check passes on the
+same layouts, with reports equal byte for byte to the fourth build's, so
+the design is signed off. `make handoff` then wrote the hand-off views
+(manifest with checksums in `runs/excerpts/handoff_manifest.csv`). The
+build itself is that of commit `b04e86e`; the later commits up to the
+release add the step that writes the top's hand-off Liberty, and records.
 
 ## Targets
 
@@ -65,10 +50,10 @@ tree; the rebuild from a clean clone for release 1.0 has not been run.
 | top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-signoff-5` |
 | utilization after global placement | 52% | slice 52.5%, top 52.5% | `make check-utilization` on `top-final-4` |
 | slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-signoff-5` |
-| slice sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | `slice-signoff-5`, `slice-release-2` |
+| slice sign-off | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 checks | `slice-signoff-5`; release `slice-release-4` |
 | top setup, hold (worst mode and corner) | 0 | +0.068 ns (func slow), +0.040 ns (fast); flat +0.068 ns (func slow), +0.054 ns (fast) | `top-signoff-5`; `make check-flat-timing` |
 | clock slew, typical corner | at most 150 ps | 97.9 ps, no pin over (255.1 ps on the third build) | `top-signoff-5` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 checks | `top-signoff-5`, `top-release-1` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks; release PASS, 31 checks | `top-signoff-5`; release `top-release-2` |
 | core-clock insertion, flat | at most 5.1 ns | 3.693 ns slow, 1.609 ns fast | `make check-clock-report` on `top-final-4` |
 | core-clock skew, flat | at most 0.6 ns | 0.498 ns slow, 0.255 ns fast | `make check-clock-report` on `top-final-4` |
 | hold buffers | under 10% of cell area | slice 2.44%, top 0.78% | `make check-hold-buffers` on `top-final-4` |
@@ -83,36 +68,34 @@ Excerpts in `runs/excerpts/`: `flat_checks.txt` (flat timing, the flat
 clock report and the other own checks), `bsa_top_clock_tree.txt` (the
 tree as built), `bsa_top_signoff.txt` and `bsa_top_worst_paths.txt`,
 `slice_budgets_check.txt`, `bsa_top_readback.txt`,
-`bsa_top_density.txt` and `bsa_top_antenna_probe.txt`.
+`bsa_top_density.txt`, `bsa_top_antenna_probe.txt` and
+`handoff_manifest.csv`.
 
 ## Closed and open
 
-Closed in this build: flat core-clock skew (0.498 ns slow, after three
-trees that missed), setup and hold at the top and flat, the typical
-corner's clock slew, and the slice budgets.
+Closed: the flat core-clock skew (0.498 ns slow), setup and hold at each
+level and flat, the typical corner's clock slew, the slice budgets, and
+the release rebuild from a clean clone.
 
-Open (`signoff/pending` holds the read-back and the antenna probe's pair,
-each with its figure and cause):
+Open, each in `signoff/pending` with its figure and cause; neither is a
+check of the sign-off command or a target of the requirements:
 
-- the read-back of the top's Liberty view, on `core_rst_n` alone
+- the read-back of the top's hand-off Liberty, on `core_rst_n` alone
   (-1.904 ns at the slow corner), whose maximum delay leaves out the
-  clock latency and cannot be carried in a view; the other 20 port
-  checks agree with flat timing within 0.011 ns at both corners since
-  the hand-off view's input checks are measured flat with the derates
+  clock latency and cannot be carried in a view. The other 20 port checks
+  agree with flat timing within 0.011 ns at both corners, since the
+  hand-off view's input checks are measured flat with the derates
   (`runs/view_derates.rst`; up to 0.36 ns optimistic before);
-- release 1.0: `signoff run --release` passes at both levels on this
-  build (`slice-release-2`, `top-release-1`), but `make signoff` from a
-  clean clone of the release commit has not been run, so no release
-  commit is named and no tag is set;
-- probes, not the sign-off command's checks: every metal layer under the
-  kit's density minimums (the block is delivered unfilled for chip-level
-  fill; `runs/excerpts/bsa_top_density.txt`), and the stricter antenna
-  deck's 2 markers over 220 (worst 242.2, inside slice 0 by its pin
-  edge; 228.5 on the third build;
-  `runs/excerpts/bsa_top_antenna_probe.txt`): inside the slice, the
-  diode on `pulse_first[22]` joins its gate only through a Metal5 jumper,
-  which the stricter deck does not count at Metal4
-  (`runs/fourth_build.rst`); a fix in the slice was not made.
+- the stricter antenna deck's 2 markers over 220 (worst 242.2, inside
+  slice 0 by its pin edge; `runs/excerpts/bsa_top_antenna_probe.txt`),
+  where the diode on `pulse_first[22]` stands 20 um from the hold cell it
+  protects and joins it only through a Metal5 jumper. A trial with every
+  slice input diode abutting its gate clears them (worst 214.0) but
+  brings a new slew miss in the rebuilt slice, so it is kept as a patch
+  outside the release (`runs/antenna_trial.rst`).
+
+Every metal layer is under the kit's density minimums, since the block is
+delivered unfilled for chip-level fill (`runs/excerpts/bsa_top_density.txt`).
 
 ## Rebuilding and hand-off
 
@@ -128,10 +111,12 @@ with its bad input.
 
 `make final` builds both levels to GDS (the slice first, since the top
 uses its views; each stage reruns only when its inputs' content changes;
-the slice's stages run at 8 threads and the top's at 12, pinned in the
-Makefile, since a run repeats exactly only at a fixed count),
-and `make signoff` does that, runs the sign-off command on each level and
-then `make check-own`, the project's own checks: flat timing across both
+the slice's stages and the top's up to placement run at 8 threads and the
+top's later stages at 12, pinned in the Makefile, since a run repeats
+exactly only at a fixed count), and `make signoff` does that, runs the
+sign-off command on each level (with `-j2`, the slice's run beside the
+top's stages; `SIGNOFF_ARGS=--release` for a release) and then
+`make check-own`, the project's own checks: flat timing across both
 levels at three corners, the flat clock report, hold-buffer share,
 TopMetal2 spacing, scan shift through every chain, utilization and the
 four-state reset simulation. `make check-own-bad` shows each of them
