@@ -278,3 +278,7 @@ minutes to its views; top about 2 hours 40 minutes from synthesis, of
 which detailed routing 59, the ECO 71 and the patch 17; sign-off 11 and
 72 minutes; own checks about 20), that run takes about five hours at the
 pinned thread counts.
+
+The release run has since been made (``runs/release_1.0.rst``): it
+rebuilt this build byte for byte from a clean clone in 4 hours 52
+minutes, and both levels pass at release.
