@@ -323,3 +323,4 @@ ci:
 include mk/checks.mk
 include mk/handoff_budgets.mk
 include mk/notes.mk
+include mk/def_state.mk
