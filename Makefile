@@ -11,6 +11,18 @@ export THREADS
 export TMPDIR := /tmp
 
 LEVELS := bsa_slice bsa_top
+
+# the release whose top the sign-off, the own checks and the hand-off read:
+# 1.1 is the definition state ECO's layout, 1.0 the released top
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+FLAT_TOP ?= bsa_top_def_state
+TOP_DATABASE ?= build/bsa_top_def_state/final.odb
+TOP_DESIGN ?= bsa_top_def_state
+TM2_GDS ?= build/bsa_top_def_state/final.gds
+endif
+FLAT_TOP ?= bsa_top
+TOP_BUILD := $(if $(filter bsa_top_def_state,$(FLAT_TOP)),build/bsa_top_def_state,build/bsa_top)
 TIME := /usr/bin/time -f "%e s, %M kB"
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -221,16 +233,17 @@ $(TOP_VIEWS) &: build/bsa_top/views.hash build/bsa_top/final.odb
 # model's checks, and clock-to-output delays moved to the flat netlists'
 # nominal delays, since the reader derates those arcs itself
 TOP_HANDOFF_LIBS := $(foreach corner,slow typ fast,$(HANDOFF)/bsa_top_$(corner).lib)
-view_inputs = $(foreach level,$(LEVELS),$(subst %,$(level),$(FLAT_NETLIST)) \
+HANDOFF_TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/,bsa_top.lef bsa_top_slow.lib bsa_top_typ.lib bsa_top_fast.lib)
+view_inputs = $(foreach level,bsa_slice $(FLAT_TOP),$(subst %,$(level),$(FLAT_NETLIST)) \
 	$(foreach cells,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(subst %,$(level),$(FLAT_PARASITICS))/$(cells).spef))
 
-$(HANDOFF)/logs/top_views.hash: $(filter %.lib,$(TOP_VIEWS)) FORCE
+$(HANDOFF)/logs/top_views.hash: $(filter %.lib,$(HANDOFF_TOP_VIEWS)) FORCE
 	$(call stamp,$@,scripts/derate_view.tcl scripts/flat_design.tcl constraints/bsa_top_func.sdc constraints/bsa_top_flow.sdc \
-		$(filter %.lib,$(TOP_VIEWS)) $(view_inputs))
+		$(filter %.lib,$(HANDOFF_TOP_VIEWS)) $(view_inputs))
 
 $(TOP_HANDOFF_LIBS) &: $(HANDOFF)/logs/top_views.hash
 	@for corner in slow typ fast; do \
-		$(flat_inputs) CORNER=$$corner VIEW=build/bsa_top/views/bsa_top_$$corner.lib TARGET=$(HANDOFF)/bsa_top_$$corner.lib \
+		$(flat_inputs) CORNER=$$corner VIEW=$(TOP_BUILD)/views/bsa_top_$$corner.lib TARGET=$(HANDOFF)/bsa_top_$$corner.lib \
 			$(TIME) -o $(HANDOFF)/logs/derate_view_$$corner.time sta -no_init -exit scripts/derate_view.tcl \
 			> $(HANDOFF)/logs/derate_view_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/logs/derate_view_$$corner.log; exit 1; }; \
 		grep -E "^($$corner:|kept|spread)" $(HANDOFF)/logs/derate_view_$$corner.log; \
@@ -240,7 +253,7 @@ $(TOP_HANDOFF_LIBS) &: $(HANDOFF)/logs/top_views.hash
 # flat clock report from the sign-off command's netlists and parasitics. A
 # missed limit is written into the report and does not stop the hand-off,
 # but a report that stops short does.
-flat_files = $(foreach level,$(LEVELS),$(subst %,$(level),$(FLAT_NETLIST)) \
+flat_files = $(foreach level,bsa_slice $(FLAT_TOP),$(subst %,$(level),$(FLAT_NETLIST)) \
 	$(foreach cells,slow_1p08V_125C fast_1p32V_m40C,$(subst %,$(level),$(FLAT_PARASITICS))/$(cells).spef))
 
 $(HANDOFF)/logs/clock.hash: FORCE
@@ -256,15 +269,16 @@ $(CLOCK_REPORTS) &: $(HANDOFF)/logs/clock.hash
 		grep -q "^$$corner skew " $(HANDOFF)/core_clk_$$corner.txt || exit 1; \
 	done
 
-handoff: $(SLICE_VIEWS) $(TOP_VIEWS) $(TOP_HANDOFF_LIBS) $(foreach level,$(LEVELS),build/$(level)/final.gds) $(CLOCK_REPORTS)
+handoff: $(SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(TOP_HANDOFF_LIBS) build/bsa_slice/final.gds $(TOP_BUILD)/final.gds $(CLOCK_REPORTS)
 	@mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-		cp build/$$level/final.gds $(HANDOFF)/$$level.gds \
-		&& cp build/$$level/final.v $(HANDOFF)/$$level.v \
-		&& cp build/$$level/final_slow.spef $(HANDOFF)/$${level}_slow.spef \
-		&& cp build/$$level/final.spef $(HANDOFF)/$${level}_typ.spef \
-		&& cp build/$$level/final_fast.spef $(HANDOFF)/$${level}_fast.spef \
-		&& cp build/$$level/views/$$level.lef $(HANDOFF)/ \
+	for level in bsa_slice:build/bsa_slice bsa_top:$(TOP_BUILD); do \
+		folder=$${level#*:}; level=$${level%:*}; \
+		cp $$folder/final.gds $(HANDOFF)/$$level.gds \
+		&& cp $$folder/final.v $(HANDOFF)/$$level.v \
+		&& cp $$folder/final_slow.spef $(HANDOFF)/$${level}_slow.spef \
+		&& cp $$folder/final.spef $(HANDOFF)/$${level}_typ.spef \
+		&& cp $$folder/final_fast.spef $(HANDOFF)/$${level}_fast.spef \
+		&& cp $$folder/views/$$level.lef $(HANDOFF)/ \
 		&& cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/ || exit 1; \
 	done
 	cp build/bsa_slice/views/bsa_slice_{slow,typ,fast}.lib $(HANDOFF)/
@@ -300,8 +314,9 @@ signoff-bsa_slice: bsa_slice-final
 signoff-bsa_top: final
 	signoff run signoff/bsa_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff: signoff-bsa_slice signoff-bsa_top
+signoff: signoff-bsa_slice $(if $(filter 1.1,$(RELEASE)),signoff-bsa_top_def_state,signoff-bsa_top)
 	$(MAKE) check-own
+	$(if $(filter 1.1,$(RELEASE)),$(MAKE) slice-budgets && $(MAKE) check-slice-budgets)
 
 # continuous integration: function at both levels, the slice placed, the
 # constraints held to their limits, and the floorplan and reset checks
@@ -311,6 +326,8 @@ ci:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/bsa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_top
 	signoff run signoff/bsa_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_slice
+	$(MAKE) def-state-src
+	signoff run signoff/bsa_top_def_state.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_top_def_state
 	$(MAKE) bsa_slice-place bsa_top-synth
 	signoff run signoff/bsa_slice.toml --early build/bsa_slice/place.odb
 	signoff run signoff/bsa_top.toml --early build/bsa_top/synth.v
@@ -318,7 +335,7 @@ ci:
 		|| (grep -E "FAIL|miss" $(CI_OUT)/check_floorplan.log; exit 1)
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-reset-x check-reset-x-bad
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 include mk/checks.mk
 include mk/handoff_budgets.mk

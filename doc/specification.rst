@@ -192,6 +192,102 @@ so the pin sees no long path and ``drn_data``, ``drn_valid`` and
 ``drn_last`` come straight from registers.
 
 
+Register unit
+-------------
+
+The core half of the bridge (``bsa_bridge_core``) loads the direction,
+address and write data of a request into its request register
+(``reg_write``, ``reg_addr``, ``reg_wdata``) at the edge that raises
+``reg_req``, and holds them until ``reg_done``. The register unit
+(``bsa_registers``) takes the access in the next cycle, in which
+``access_q`` is high, and decodes the word offset ``reg_addr[11:2]``.
+An offset that the decode does not map, and a write to anything other
+than ``CTRL``, ``WINDOW`` or ``DEF_SHADOW`` with no swap pending, is
+refused and changes nothing. A definition access that is not refused is
+passed to the matcher, which answers once matching leaves the memories
+free. Every other access is answered at the end of the cycle that takes
+it, when ``done_q`` is set, ``error_q`` takes the refusal and
+``read_data_q`` captures the read value. Writes to ``CTRL`` and ``WINDOW``
+take effect at the same edge. The read value is an OR of the decoded sources, each
+gated by its decode.
+
+.. table:: Decode and read value
+
+   ==============  =====================  ==================================================
+   byte offset     decode                 read value
+   ==============  =====================  ==================================================
+   0x000           ``is_id``              ``IDENTITY``, 4253_4102 from release 1.1
+                                          (release 1.0: 4253_4101)
+   0x004           ``is_config``          ``CONFIGURATION``
+   0x008           ``is_ctrl``            0
+   0x00C           ``is_status``          ``swap_pending``, ``set_valid``, ``active_set``
+   0x010           ``is_window``          ``window_q``
+   0x014           ``is_bridge``          0, never read, since the AHB side answers ``BRIDGE``
+   0x020 to 0x044  ``is_counter``         ``counter_read``, a 10:1 select of the counters
+   0x050           ``is_timestamp_low``   timestamp bits 31:0
+   0x054           ``is_timestamp_high``  timestamp bits 63:32
+   0x080 to 0x0FC  ``is_def_state``       from release 1.1: ``def_state_read``, h(d) and c(d)
+                                          of d = ``reg_addr[6:2]``
+   0x400 to 0x5FC  ``is_shadow``          definition word from the matcher
+   0x600 to 0x7FC  ``is_active``          definition word from the matcher
+   ==============  =====================  ==================================================
+
+The ten counters are 32-bit registers in the unit. Each adds the events
+of its cycle, up to 32 for the dropped groups and abandoned averages, and
+a clear wins over the events of its cycle.
+
+
+Definition state read-back (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the decode maps ``DEF_STATE`` at word offsets 0x020 to
+0x03F for reads only, so a write is refused as at any other read-only
+register. The counts and halves are the distributor's ``count_q`` and
+``half_q``, which already leave it as ``counts`` and ``halves`` for the
+matcher and the drain sequencer. Both buses also enter ``bsa_registers``,
+where a 32:1 select of 9 bits addressed by ``reg_addr[6:2]`` forms
+``def_state_read``. It joins the read-value OR under ``is_def_state`` and
+is captured in ``read_data_q`` at the end of the cycle that takes the
+access, as a counter is, so c(d) and h(d) always come from the same
+cycle. No register, port, clock gate, scan cell or memory is added, and
+the clock tree and scan chains stay as released.
+
+The read path has two legs. The select address leaves the request
+register of ``bsa_bridge_core`` and fans out to about 280 select inputs,
+and the 9 selected bits return to the register unit through the
+read-value OR. The count bits reach the select from the distributor. The
+select is placed between the count registers and the register unit,
+both at the band's centre, so that 9 data bits and 5 address bits travel
+rather than 288 count and half bits, and each leg is held to about
+0.5 mm of the centre. The address is loaded one cycle before the access
+is taken, but the path is timed in one cycle and has no exception.
+
+.. table:: ``DEF_STATE`` read path at the slow corner
+
+   ==========================================================  =======
+   step                                                        ns
+   ==========================================================  =======
+   request register, clock to output                           0.4
+   select address to about 280 inputs, three buffer levels     1.2
+   leg to the select, 0.5 mm                                   0.3
+   32:1 select                                                 1.2
+   leg back to the register unit, 0.5 mm                       0.3
+   read-value OR into ``read_data_q``                          0.6
+   path                                                        4.0
+   5% OCV on the path                                          0.2
+   clock OCV                                                   0.2
+   setup uncertainty                                           0.22
+   setup                                                       0.3
+   total, of the 7.353 ns cycle                                4.92
+   ==========================================================  =======
+
+The path therefore needs about 5.0 ns. With the select 2.4 mm from
+either end, the two legs would add about 2.1 ns and leave only about
+0.35 ns, which is why the select is placed at the centre. Every count
+and half net gains the select as a load, so its paths to the matcher and
+the drain sequencer must keep their slack.
+
+
 Memories
 --------
 
@@ -274,4 +370,9 @@ The increment now happens as a group closes, into the entry, which
 grows from 73 to 74 bits; the header's fields and timing are unchanged.
 The change and its reason are entry C1 of *Design review*, section
 *Changes after RTL freeze*.
+
+Release 1.1 leaves ``rtl/`` as frozen, so that release 1.0 still builds
+from it. Its change to ``bsa_registers`` and ``bsa_top`` (section
+*Register unit*) is a patch in ``eco/rtl/`` that the build applies to a
+copy.
 

@@ -6,13 +6,25 @@ FLAT_NETLIST ?= build/signoff/%/layout/final.v
 FLAT_PARASITICS ?= build/signoff/%/parasitics
 CLOCKS ?= propagated
 TM2_GDS ?= build/bsa_top/final.gds
+FLAT_TOP ?= bsa_top
+TOP_DATABASE ?= $(CHECK_DATABASES)/bsa_top/$(CHECK_STAGE).odb
+TOP_DESIGN ?= bsa_top
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: check-own check-own-bad check-flat-timing check-clock-report check-hold-buffers check-tm2-spacing \
 	check-scan-shift check-utilization check-reset-x check-reset-x-bad check-reset-x-netlist
 
-check-own: check-flat-timing check-clock-report check-hold-buffers check-tm2-spacing check-scan-shift \
+check-own: check-inputs check-flat-timing check-clock-report check-hold-buffers check-tm2-spacing check-scan-shift \
 	check-utilization check-reset-x check-reset-x-netlist
+
+# what the checks read, with each file's hash, so that a report names its run
+check-inputs:
+	@mkdir -p $(CHECKS)
+	@{ echo "flat netlists and parasitics: sign-off runs bsa_slice and $(FLAT_TOP)"; \
+		echo "top database: $(TOP_DATABASE); TopMetal2 GDS: $(TM2_GDS); RTL: design file of $(TOP_DESIGN)"; \
+		sha256sum $(foreach level,bsa_slice $(FLAT_TOP),$(subst %,$(level),$(FLAT_NETLIST)) \
+			$(wildcard $(subst %,$(level),$(FLAT_PARASITICS))/*.spef)) $(TOP_DATABASE) $(TM2_GDS); } > $(CHECKS)/inputs.txt
+	@head -2 $(CHECKS)/inputs.txt
 
 # the kit's cell models get 0.1 ns from clock to Q on every flop, because
 # without it Icarus can let a flop further down the clock tree take its
@@ -26,9 +38,11 @@ $(CHECKS)/models/sg13g2_stdcell.v: $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_s
 	sed -E 's/buf \((Q|Q_N), (int_fwire_IQN?)\);/buf #0.1 (\1, \2);/' $< > $@
 
 # netlist of a level's database at CHECK_STAGE: level, netlist, more settings
+level_database = $(if $(filter bsa_top,$(1)),$(TOP_DATABASE),$(CHECK_DATABASES)/$(1)/$(CHECK_STAGE).odb)
+
 define level_netlist
 @mkdir -p $(dir $(2))
-ODB=$(CHECK_DATABASES)/$(1)/$(CHECK_STAGE).odb NETLIST=$(2) $(3) openroad -no_init -exit scripts/write_netlist.tcl > $(2:.v=.log) 2>&1 \
+ODB=$(call level_database,$(1)) NETLIST=$(2) $(3) openroad -no_init -exit scripts/write_netlist.tcl > $(2:.v=.log) 2>&1 \
 	|| (tail -5 $(2:.v=.log); exit 1)
 endef
 
@@ -38,8 +52,8 @@ icarus = { iverilog -g2012 -o $(1).vvp -s $(2) $(3) > $(1).build.log 2>&1 || { g
 	&& grep -qE "^(RESET-X|SCAN) PASS" $(1).log
 
 # flat timing across both levels, one sta session for each corner and mode
-flat_inputs = CLOCKS=$(CLOCKS) SLICE_NETLIST=$(subst %,bsa_slice,$(FLAT_NETLIST)) TOP_NETLIST=$(subst %,bsa_top,$(FLAT_NETLIST)) \
-	SLICE_PARASITICS=$(subst %,bsa_slice,$(FLAT_PARASITICS)) TOP_PARASITICS=$(subst %,bsa_top,$(FLAT_PARASITICS))
+flat_inputs = CLOCKS=$(CLOCKS) SLICE_NETLIST=$(subst %,bsa_slice,$(FLAT_NETLIST)) TOP_NETLIST=$(subst %,$(FLAT_TOP),$(FLAT_NETLIST)) \
+	SLICE_PARASITICS=$(subst %,bsa_slice,$(FLAT_PARASITICS)) TOP_PARASITICS=$(subst %,$(FLAT_TOP),$(FLAT_PARASITICS))
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
@@ -59,7 +73,7 @@ check-clock-report:
 
 check-hold-buffers:
 	@status=0; for level in bsa_slice bsa_top; do \
-		LEVEL=$$level ODB=$(CHECK_DATABASES)/$$level/$(CHECK_STAGE).odb openroad -no_init -exit scripts/check_hold_buffers.tcl 2>&1 \
+		LEVEL=$$level ODB=$$([ $$level = bsa_top ] && echo $(TOP_DATABASE) || echo $(CHECK_DATABASES)/$$level/$(CHECK_STAGE).odb) openroad -no_init -exit scripts/check_hold_buffers.tcl 2>&1 \
 			| grep -E "^$$level|ERROR|Error" || status=1; \
 	done; exit $$status
 
@@ -82,12 +96,12 @@ check-scan-shift: $(CHECKS)/models/sg13g2_stdcell.v
 # four-state reset: no control output unknown after both resets
 check-reset-x: $(CHECKS)/models/sg13g2_stdcell.v
 	@mkdir -p $(CHECKS)/reset_x
-	@$(call icarus,$(CHECKS)/reset_x/rtl,bsa_reset_x_tb,$(call rtl,bsa_top) $(SIM_MODELS) tests/reset_x/bsa_reset_x_tb.v)
+	@$(call icarus,$(CHECKS)/reset_x/rtl,bsa_reset_x_tb,$(call rtl,$(TOP_DESIGN)) $(SIM_MODELS) tests/reset_x/bsa_reset_x_tb.v)
 
 # the same without either reset, where the bench must see unknown outputs
 check-reset-x-bad: $(CHECKS)/models/sg13g2_stdcell.v
 	@mkdir -p $(CHECKS)/reset_x
-	@! ( $(call icarus,$(CHECKS)/reset_x/no_reset,bsa_reset_x_tb,-DNO_RESET $(call rtl,bsa_top) $(SIM_MODELS) tests/reset_x/bsa_reset_x_tb.v) )
+	@! ( $(call icarus,$(CHECKS)/reset_x/no_reset,bsa_reset_x_tb,-DNO_RESET $(call rtl,$(TOP_DESIGN)) $(SIM_MODELS) tests/reset_x/bsa_reset_x_tb.v) )
 	grep -E "^RESET-X FAIL" $(CHECKS)/reset_x/no_reset.log
 
 check-reset-x-netlist: $(CHECKS)/models/sg13g2_stdcell.v

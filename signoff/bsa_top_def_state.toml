@@ -11,6 +11,12 @@ synth = "build/bsa_top_def_state/synth.v"
 odb = "build/bsa_top_def_state/final.odb"
 gds = "build/bsa_top_def_state/final.gds"
 
+# the ECO starts from release 1.0's final database and keeps its ports,
+# pins, outline, clock tree and placement
+[frozen]
+start = "build/bsa_top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
 # runs beyond the twelve of the design file: requests that meet on one
 # resource (Huia-BSA interface, requests that meet)
 [[extra_bench]]

@@ -1,0 +1,116 @@
+# procedures of the definition state ECO's sessions
+
+# the endpoints that the ECO must keep: the read path into the read-data
+# and error registers, and every path from the count and half registers,
+# which feed the matcher and the drain sequencer. Judged as sign-off's
+# function mode holds the test ports (low), at each corner loaded.
+proc report_eco_paths {file label} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set read_ends [get_pins -quiet [list {reg_rdata[*]_reg/D} reg_error_reg/D]]
+    set state_cells [get_cells [list {counts[*]_reg} {halves[*]_reg}]]
+    set channel [open $file a]
+    puts $channel "== $label"
+    foreach corner $::corners {
+        foreach delay {max min} {
+            set check [dict get {max setup min hold} $delay]
+            foreach group {read counts} {
+                # a later search frees the path ends, so their figures are taken at once
+                if {$group eq "read"} {
+                    set paths [find_timing_paths -path_delay $delay -corner $corner -to $read_ends \
+                                   -group_path_count 100 -endpoint_path_count 1]
+                } else {
+                    set paths [find_timing_paths -path_delay $delay -corner $corner -from $state_cells \
+                                   -group_path_count 1000 -endpoint_path_count 1]
+                }
+                set ends {}
+                foreach path_end $paths {
+                    set pin [get_full_name [$path_end pin]]
+                    if {$group eq "counts" && [regexp {^(reg_rdata\[\d+\]_reg|reg_error_reg)/} $pin]} {
+                        continue
+                    }
+                    lappend ends [list $pin [sta::time_sta_ui [$path_end slack]]]
+                }
+                set ends [lsort -real -index 1 $ends]
+                if {$group eq "counts"} {
+                    set parts [list "counts to the drain sequencer" [lsearch -all -inline -glob -index 0 $ends u_drain_sequencer.*] \
+                                   "counts to the matcher and the rest" [lsearch -all -inline -not -glob -index 0 $ends u_drain_sequencer.*]]
+                } else {
+                    set parts [list "read path" $ends]
+                }
+                foreach {title list} $parts {
+                    if {![llength $list]} {
+                        puts $channel [format "%s %s, %s: no path" $corner $check $title]
+                        continue
+                    }
+                    puts $channel [format "%s %s, %s: %d endpoints, worst %.3f ns" $corner $check $title \
+                        [llength $list] [lindex $list 0 1]]
+                    foreach end [lrange $list 0 2] {
+                        puts $channel [format "    %-40s %.3f" {*}$end]
+                    }
+                }
+            }
+        }
+    }
+    close $channel
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
+# instances that the released database does not hold
+proc added_insts {released} {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $released [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    return $added
+}
+
+# only the given instances move in legalisation; every other placed cell is
+# locked and placed again afterwards
+proc legalise_only {movable} {
+    set free {}
+    foreach inst $movable {
+        dict set free $inst 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {200 40}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# a tree of buffers in front of the given loads of a net, eight loads to a
+# buffer and eight buffers to the next, named PREFIX_buffer_N and
+# PREFIX_net_N with N counted in the caller's variable COUNTER. insert_buffer
+# appends a number to the names that it is given, so they are set again.
+proc buffer_loads {loads prefix counter} {
+    upvar 1 $counter count
+    while {[llength $loads] > 8} {
+        set loads [lsort -command {apply {{a b} {
+            lassign [$a getAvgXY] found ax ay
+            lassign [$b getAvgXY] found bx by
+            expr {$ax != $bx ? $ax - $bx : $ay - $by}
+        }}} $loads]
+        set inputs {}
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set group {}
+            foreach iterm [lrange $loads $first [expr {$first + 7}]] {
+                lappend group [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+            incr count
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+            set buffer [[[[lindex $loads $first] getNet] getFirstOutput] getInst]
+            $buffer rename ${prefix}_buffer_$count
+            [[$buffer findITerm X] getNet] rename ${prefix}_net_$count
+            lappend inputs [$buffer findITerm A]
+        }
+        set loads $inputs
+    }
+}
