@@ -368,6 +368,174 @@ when the transfer starts and at its OKAY, and accepts either. Every other
 access in the runs is placed where the two agree.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``DEF_STATE`` and changes ``ID`` to ``4253_4102``
+(*Huia-BSA interface*, section *Register port*). The released model and
+bench stay as they are. Their release 1.1 versions are the patches
+``eco/model/bsa_model.sv.patch`` and ``eco/tb/bsa_top_tb.sv.patch``, which
+``make def-state-src`` applies with the RTL patches to the copy in
+``build/bsa_top_def_state/src``. The copy's design description
+(``designs/bsa_top_def_state.json``) keeps the twelve runs of release 1.0
+under the same names, and the four collision runs are again a second bench
+in ``signoff/bsa_top_def_state.toml``. Each new case is placed in the run
+that already covers its subject.
+
+The model returns c(d) and h(d) for a read of word d, and keeps the last
+eight states of all 32 words with the edge from which each held. The pins
+do not show the cycle in which the core domain takes a read, so a
+``DEF_STATE`` read passes when it equals a state that the model held
+between the cycle in which the bench starts the transfer and the cycle in
+which it sees the OKAY. Count and half are compared with one state, so a
+read that mixes fields of two cycles fails. Away from a delivery, close or
+swap the window holds one value. Every ``DEF_STATE`` read is judged this
+way, including the two random words that each counter check now reads in
+every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - release 1.1 cases
+   * - ``registers``
+     - ``ID`` reads ``4253_4102``. All 32 words read 0 after reset, and
+       writes to 0x080 and 0x0FC end with ERROR. 0x07C joins the unmapped
+       offsets, whose reads and writes end with ERROR (0x100 among them).
+       Then one set with N = d + 1 for d = 0 to 30 and N = 256 for d = 31,
+       in which definition 12 asks for a destination that no frame carries
+       and definition 25 is disabled. All 32 words are read after 0, 1, 2,
+       3, 7, 8, 9, 255, 256 and 257 delivered pulses and must equal c =
+       P mod N and h = (P div N) mod 2, or 0 for the two that never match.
+       Between sweeps one pulse apart, a word that read N - 1 must read
+       count 0 with its half inverted, and the run fails unless such closes
+       are seen at N = 1, 2, 8 and 256. After 9 pulses, writes to words 0,
+       31 and one at random, and reads and writes of 0x07C and 0x100, end
+       with ERROR, and a second sweep and the counters show that nothing
+       changed. 0x080 and 0x0FC are words 0 (N = 1) and 31 (N = 256), whose
+       values no other word repeats at every sweep.
+   * - ``swap``
+     - Before each of the first two swaps all 32 words are read. After the
+       swap ``AVERAGES_ABANDONED`` must have grown by the number of words
+       that read a count other than 0, and every word must read count 0
+       with the half it read before. The first swap follows three frames
+       that nothing matched, because no set was valid, so every word reads
+       0 and nothing is abandoned. The second abandons averages of N = 4
+       and 3.
+   * - ``reset_core``
+     - Four pulses at N = 3 after a swap leave every word at count 1 and
+       half 1. ``core_rst_n`` is then asserted, reads of words 0 and 31 and
+       a write of a random word during the reset end with ERROR, a read in
+       the first cycle after release ends with ERROR or reads 0, and once
+       the port serves again all 32 words read 0.
+   * - ``workload``
+     - In every frame, reads of random words run from 20 to 35 cycles after
+       e0 until 12 cycles after the end of matching, so that reads meet
+       the delivery. The run fails unless some return the value before it,
+       some the value after it, and some meet a close.
+   * - ``swap_collisions``
+     - Four rounds of reads of definitions 8 to 15, which both sets match,
+       around a delivery and the swap that waits for it. The run fails
+       unless some read meets one of them.
+
+The bench check (``signoff run signoff/bsa_top_def_state.toml --only
+design,bench``, output in ``build/bsa_top_def_state/signoff_bench``) passes
+on the patched copy with the RTL patches of this revision: design 14 of 14
+items, bench 16 of 16, every run at seed 1 with ``core_clk`` at 7.353 ns.
+The twelve runs take 3.4 s of simulation, and the check takes 29 s with
+the Verilator build. The ``registers`` run grows from 9,459 to 83,973
+cycles (618 us) for its 257 pulses, so the watchdog is raised from 500 us
+to 1 ms. The workload still gives ``frame_cycles`` 256 and
+``dropped_pulses`` 0, and 31 of its ``DEF_STATE`` reads met a delivery (16
+returned the value after it, 4 met a close). The collision runs were run
+from the same build, outside the check, and pass.
+
+======================  ======  ======  ======
+run                     frames  groups  cycles
+======================  ======  ======  ======
+``workload``            32      128     12,061
+``lossless``            15      96      7,694
+``dropped_pulses``      20      100     8,607
+``window``              31      242     13,393
+``swap``                24      131     14,888
+``drain_hold``          24      180     12,851
+``forwarding``          42      40      26,430
+``frame_errors``        6       33      6,237
+``reset_core``          26      162     16,600
+``reset_fabric``        22      131     8,771
+``reset_both``          20      139     11,875
+``registers``           257     975     83,973
+``swap_collisions``     24      114     12,717
+``counter_collisions``  13      28      9,043
+``drain_collisions``    18      39      9,053
+``fabric_collisions``   12      71      6,456
+======================  ======  ======  ======
+
+All sixteen runs also pass at seeds 2 to 6, run from the binary that the
+check built. At each of those seeds the workload's reads meet 31
+deliveries, of which 10 to 20 return the value after it.
+
+Coverage and mutants come from ``signoff run signoff/bsa_top_def_state.toml
+--only coverage,mutants`` on the same sources (output in
+``build/bsa_top_def_state/signoff_function``).
+
+=====================  ======  ===================  ===================
+measure                runs    all runs             twelve runs alone
+=====================  ======  ===================  ===================
+lines                  16      98.7% (917 of 929)   98.7%
+branches               16      98.8% (336 of 340)   98.5%
+mutants, all           16      27 of 30 (bar 26)    27 of 30
+mutants, control       16      17 of 20 (bar 14)    16 of 20
+=====================  ======  ===================  ===================
+
+The lines and branches that no run reaches are the slice's pulse queue, as
+in release 1.0. The survivors are release 1.0's top survivors 1, 25, 29,
+92, 95 and 97, with the reasons given in the survivor table above, and
+mutant 90 is again caught only by ``fabric_collisions``. Three control
+mutants (96, 103 and 107) were proved equivalent. The three mutants drawn
+in the changed register unit are caught: the select's offset compare
+inverted (5), ``refused`` stuck at 0 (93) and the definition access term
+stuck at 0 (94).
+
+The new checks were seen to fail on bad RTL, with the patched model and
+bench at seed 1. The two release 1.0 rows ran as the bench check, with a
+design description under ``build/`` that names the released files. The
+other three were built with the check's own Verilator command, with one
+file replaced. None of these inputs is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - RTL
+     - runs failed
+     - first failure
+   * - release 1.0 (``ID`` ``4253_4101``, ERROR at 0x080 to 0x0FC)
+     - 12 of 12
+     - eight runs on a ``DEF_STATE`` read that ends with ERROR, four on
+       ``ID``
+   * - release 1.0 with only ``ID`` changed to ``4253_4102``
+     - 12 of 12
+     - every run on a ``DEF_STATE`` read that ends with ERROR
+   * - patched, with h(d) inverted in the read value
+     - 12 of 12
+     - every run on a ``DEF_STATE`` value
+   * - patched, with words d and d + 16 exchanged in the select
+     - 6 of 12
+     - ``registers`` after the first pulse of the known sequences (word 0
+       read ``001``, expected ``100``), ``swap``, ``window``,
+       ``dropped_pulses``, ``frame_errors`` and ``reset_fabric``
+   * - released distributor with every half cleared at a swap
+     - 1 of 12
+     - ``swap``, on word 0 read just after the second swap (``000``,
+       expected ``100``)
+
+The release 1.1 runs have not been simulated on netlists, because the
+copy's synthesized and ECO netlists were not built for these checks. The
+runs were made at ``CHANNELS`` = 8 only, as for release 1.0.
+
+
 Other simulations
 -----------------
 
