@@ -40,80 +40,7 @@ if {$phase eq "edit"} {
     global_route -start_incremental
     set before [net_pins]
 
-    # patch netlist: its inputs are the released registers' outputs and the
-    # released logic at the two registers' D inputs, which it then drives
-    package require json
-    set file [open $out/patch.json]
-    set module [dict get [json::json2dict [read $file]] modules bsa_def_state_patch]
-    close $file
-    proc register_pin {name pin} {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "no register $name"
-        }
-        return [$inst findITerm $pin]
-    }
-    set nets {}
-    set outputs {}
-    dict for {port attributes} [dict get $module ports] {
-        set index 0
-        foreach bit [dict get $attributes bits] {
-            switch -glob $port {
-                access { set net [[register_pin u_registers.access_q_reg Q] getNet] }
-                write { set net [[register_pin definition_write_reg Q] getNet] }
-                address_high { set net [[register_pin "reg_addr\[[expr {$index + 10}]\]_reg" Q] getNet] }
-                address_active { set net [[register_pin definition_active_reg Q] getNet] }
-                address_index - address_word - counts - halves {
-                    set name [dict get {address_index definition_index address_word definition_word counts counts halves halves} $port]
-                    set net [[register_pin "$name\[$index\]_reg" Q] getNet]
-                }
-                released_data { set net [[register_pin "reg_rdata\[$index\]_reg" D] getNet] }
-                released_error { set net [[register_pin reg_error_reg D] getNet] }
-                data {
-                    set net [odb::dbNet_create $block def_state_data_$index]
-                    lappend outputs [register_pin "reg_rdata\[$index\]_reg" D] $net
-                }
-                error {
-                    set net [odb::dbNet_create $block def_state_error]
-                    lappend outputs [register_pin reg_error_reg D] $net
-                }
-                default { error "unknown port $port" }
-            }
-            dict set nets $bit $net
-            incr index
-        }
-    }
-
-    # cells, with names of their own and new nets inside the patch
-    set added {}
-    set number 0
-    dict for {name cell} [dict get $module cells] {
-        set master [[ord::get_db] findMaster [dict get $cell type]]
-        if {[regexp {^select\[(\d+)\]\.(\w+)_level(?:\[(\d+)\])?\.mux$} $name -> bit level group]} {
-            set name def_state_select_${bit}_${level}_$group
-        } elseif {[regexp {^select\[(\d+)\]\.last$} $name -> bit]} {
-            set name def_state_select_${bit}_last
-        } else {
-            set name def_state_gate_[incr number]
-        }
-        set inst [odb::dbInst_create $block $master $name]
-        dict for {pin bits} [dict get $cell connections] {
-            set bit [lindex $bits 0]
-            if {![dict exists $nets $bit]} {
-                dict set nets $bit [odb::dbNet_create $block def_state_net_$bit]
-            }
-            [$inst findITerm $pin] connect [dict get $nets $bit]
-        }
-        lappend added $inst
-    }
-    foreach {iterm net} $outputs {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    puts [format "patch: %d cells, %d registers rewired" [llength $added] [expr {[llength $outputs] / 2}]]
+    set added [splice_patch $out/patch.json]
 
     # each new cell between the drivers of its inputs and the loads of its
     # output, found by relaxation, since most of them drive one another

@@ -13,10 +13,14 @@ proc report_eco_paths {file label} {
     foreach corner $::corners {
         foreach delay {max min} {
             set check [dict get {max setup min hold} $delay]
-            foreach group {read counts} {
+            set selects [get_pins -quiet def_state_select_*_last/X]
+            foreach group [expr {[llength $selects] ? {read select counts} : {read counts}}] {
                 # a later search frees the path ends, so their figures are taken at once
                 if {$group eq "read"} {
                     set paths [find_timing_paths -path_delay $delay -corner $corner -to $read_ends \
+                                   -group_path_count 100 -endpoint_path_count 1]
+                } elseif {$group eq "select"} {
+                    set paths [find_timing_paths -path_delay $delay -corner $corner -through $selects \
                                    -group_path_count 100 -endpoint_path_count 1]
                 } else {
                     set paths [find_timing_paths -path_delay $delay -corner $corner -from $state_cells \
@@ -34,6 +38,8 @@ proc report_eco_paths {file label} {
                 if {$group eq "counts"} {
                     set parts [list "counts to the drain sequencer" [lsearch -all -inline -glob -index 0 $ends u_drain_sequencer.*] \
                                    "counts to the matcher and the rest" [lsearch -all -inline -not -glob -index 0 $ends u_drain_sequencer.*]]
+                } elseif {$group eq "select"} {
+                    set parts [list "read path through the DEF_STATE select" $ends]
                 } else {
                     set parts [list "read path" $ends]
                 }
@@ -113,4 +119,87 @@ proc buffer_loads {loads prefix counter} {
         }
         set loads $inputs
     }
+}
+
+# a register's pin by its netlist name; the database escapes the brackets
+# of a bit that is not a bus index
+proc register_pin {name pin} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no register $name"
+    }
+    return [$inst findITerm $pin]
+}
+
+# the patch netlist spliced in: its inputs are the released registers'
+# outputs and the released logic at the two registers' D inputs, which it
+# then drives. Returns the new cells.
+proc splice_patch {json} {
+    package require json
+    set block [ord::get_db_block]
+    set file [open $json]
+    set module [dict get [json::json2dict [read $file]] modules bsa_def_state_patch]
+    close $file
+    set nets {}
+    set outputs {}
+    dict for {port attributes} [dict get $module ports] {
+        set index 0
+        foreach bit [dict get $attributes bits] {
+            switch -glob $port {
+                access { set net [[register_pin u_registers.access_q_reg Q] getNet] }
+                write { set net [[register_pin definition_write_reg Q] getNet] }
+                address_high { set net [[register_pin "reg_addr\[[expr {$index + 10}]\]_reg" Q] getNet] }
+                address_active { set net [[register_pin definition_active_reg Q] getNet] }
+                address_index - address_word - counts - halves {
+                    set name [dict get {address_index definition_index address_word definition_word counts counts halves halves} $port]
+                    set net [[register_pin "$name\[$index\]_reg" Q] getNet]
+                }
+                released_data { set net [[register_pin "reg_rdata\[$index\]_reg" D] getNet] }
+                released_error { set net [[register_pin reg_error_reg D] getNet] }
+                data {
+                    set net [odb::dbNet_create $block def_state_data_$index]
+                    lappend outputs [register_pin "reg_rdata\[$index\]_reg" D] $net
+                }
+                error {
+                    set net [odb::dbNet_create $block def_state_error]
+                    lappend outputs [register_pin reg_error_reg D] $net
+                }
+                default { error "unknown port $port" }
+            }
+            dict set nets $bit $net
+            incr index
+        }
+    }
+
+    # cells, with names of their own and new nets inside the patch
+    set added {}
+    set number 0
+    dict for {name cell} [dict get $module cells] {
+        set master [[ord::get_db] findMaster [dict get $cell type]]
+        if {[regexp {^select\[(\d+)\]\.(\w+)_level(?:\[(\d+)\])?\.mux$} $name -> bit level group]} {
+            set name def_state_select_${bit}_${level}_$group
+        } elseif {[regexp {^select\[(\d+)\]\.last$} $name -> bit]} {
+            set name def_state_select_${bit}_last
+        } else {
+            set name def_state_gate_[incr number]
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        dict for {pin bits} [dict get $cell connections] {
+            set bit [lindex $bits 0]
+            if {![dict exists $nets $bit]} {
+                dict set nets $bit [odb::dbNet_create $block def_state_net_$bit]
+            }
+            [$inst findITerm $pin] connect [dict get $nets $bit]
+        }
+        lappend added $inst
+    }
+    foreach {iterm net} $outputs {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "patch: %d cells, %d registers rewired" [llength $added] [expr {[llength $outputs] / 2}]]
+    return $added
 }
