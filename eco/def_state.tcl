@@ -86,9 +86,11 @@ if {$phase eq "edit"} {
     }
     legalise_only $added
 
-    # the select address reaches up to 72 multiplexer inputs: each net that
-    # the patch joins gets a tree of buffers in front of its new loads,
-    # eight to a buffer, and the released loads stay where they are
+    # the select address reaches up to 72 multiplexer inputs. Each released
+    # net with more than one new load gets one buffer beside its driver in
+    # front of them, so that the released paths see one more pin and none
+    # of the new wire, and then a tree of buffers, eight loads to a buffer.
+    # Unbuffered, the address loads took 0.3 ns from released read paths.
     set loads {}
     foreach inst $added {
         foreach iterm [$inst getITerms] {
@@ -99,6 +101,10 @@ if {$phase eq "edit"} {
     }
     set count 0
     dict for {net list} $loads {
+        set driver [$net getFirstOutput]
+        if {[llength $list] > 1 && $driver ne "NULL" && [dict exists $released [[$driver getInst] getName]]} {
+            buffer_at_driver $driver $list def_state count
+        }
         buffer_loads $list def_state count
     }
 
@@ -106,7 +112,7 @@ if {$phase eq "edit"} {
     # patch one size up
     set file [open $changes w]
     set drivers {}
-    foreach driver [violating_drivers] {
+    foreach driver [cell_drivers_over_limits] {
         if {![dict exists $released [get_full_name [get_cells -of_objects [find_pin $driver]]]]} {
             lappend drivers $driver
         }
@@ -204,7 +210,7 @@ if {$phase eq "size"} {
         }
     }
     set_max_capacitance 0.27 [current_design]
-    foreach driver [violating_drivers] {
+    foreach driver [cell_drivers_over_limits] {
         if {[dict exists $added [get_full_name [get_cells -of_objects [find_pin $driver]]]]} {
             lappend drivers $driver
         }
@@ -236,8 +242,12 @@ if {$phase eq "size"} {
     remove_fillers
     global_route -start_incremental
     set before [net_pins]
+    set present {}
+    foreach inst [$block getInsts] {
+        dict set present [$inst getName] 1
+    }
     set count 0
-    set changed [size_up $drivers def_state count $file]
+    set changed [concat [size_up $drivers def_state_size count $file] [added_insts $present]]
     legalise_only $changed
     puts $file "nets routed again after sizing: [remove_changed_wires $before]"
     close $file

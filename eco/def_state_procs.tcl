@@ -61,6 +61,28 @@ proc report_eco_paths {file label} {
     unset_case_analysis [get_ports {test_mode scan_en}]
 }
 
+# drivers of the cell pins over their slew or capacitance limits; ports are
+# driven from outside the block, whose budget holds them, and are left out
+proc cell_drivers_over_limits {} {
+    with_output_to_variable limits {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set drivers {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limits] {
+        if {[llength [get_ports -quiet $name]] || [llength [get_ports -quiet [string map {[ \\[ ] \\]} $name]]]} {
+            continue
+        }
+        set pin [find_pin $name]
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {[llength $pin] == 1} {
+            lappend drivers [get_full_name $pin]
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
 # instances that the released database does not hold
 proc added_insts {released} {
     set added {}
@@ -119,6 +141,23 @@ proc buffer_loads {loads prefix counter} {
         }
         set loads $inputs
     }
+}
+
+# one buffer beside a driver in front of the given loads of its net, named
+# as by buffer_loads
+proc buffer_at_driver {driver loads prefix counter} {
+    upvar 1 $counter count
+    set group {}
+    foreach iterm $loads {
+        lappend group [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+    set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    $buffer rename ${prefix}_buffer_$count
+    [[$buffer findITerm X] getNet] rename ${prefix}_net_$count
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
 }
 
 # a register's pin by its netlist name; the database escapes the brackets
