@@ -17,6 +17,31 @@ gds = "build/bsa_top_def_state/final.gds"
 start = "build/bsa_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
+# bounds of the change, derived in the ECO's record: 137 patch cells, a
+# buffer beside each of 7 released address drivers and 36 in the select
+# address trees; no released cell removed, resized or moved; 490 nets whose
+# pins changed lose their wires, and detailed routing rewires 317 of their
+# neighbours, with about 5% left over
+[[goal]]
+figure = "cells_added"
+max = 180
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 850
+
 # runs beyond the twelve of the design file: requests that meet on one
 # resource (Huia-BSA interface, requests that meet)
 [[extra_bench]]
