@@ -311,7 +311,9 @@ TOP_SIGNOFF_CORES := 10
 signoff-bsa_slice: bsa_slice-final
 	signoff run signoff/bsa_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-bsa_top: final
+# the top's run reads the slice's run for its levels, lvs and power checks,
+# so it starts only once that run has ended
+signoff-bsa_top: final signoff-bsa_slice
 	signoff run signoff/bsa_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff: signoff-bsa_slice $(if $(filter 1.1,$(RELEASE)),signoff-bsa_top_def_state,signoff-bsa_top)

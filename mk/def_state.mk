@@ -115,10 +115,11 @@ $(DEF_STATE)/final.gds: $(DEF_STATE)/final.odb flow/stream.py build/bsa_slice/vi
 $(DEF_STATE)/final.png: $(DEF_STATE)/final.odb flow/image.py
 	klayout -zz -r flow/image.py -rd source=$(DEF_STATE)/final.def -rd target=$@ -rd lefs="$(call lefs,bsa_top)"
 
-# sign-off of release 1.1's top, which runs once the slice's is done
+# sign-off of release 1.1's top, after the slice's run, which its levels,
+# lvs and power checks read
 DEF_STATE_SIGNOFF_CORES := 12
 .PHONY: signoff-bsa_top_def_state
-signoff-bsa_top_def_state: def-state-src $(DEF_STATE)/synth.v $(DEF_STATE)/final.gds bsa_slice-final
+signoff-bsa_top_def_state: def-state-src $(DEF_STATE)/synth.v $(DEF_STATE)/final.gds signoff-bsa_slice
 	signoff run signoff/bsa_top_def_state.toml -j $(DEF_STATE_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # the four-state reset on the patched RTL needs the copy
