@@ -240,3 +240,96 @@ specification*, section *RTL freeze*, asks for.
        run; ``signoff run --only lock,design,bench,coverage,mutants`` on
        the top after the change (pass); top-final-2 and top-signoff-3
        (setup +0.057 ns at the slow corner)
+
+Release 1.1: definition state read-back
+---------------------------------------
+
+The plan for ``DEF_STATE`` (*Huia-BSA specification*, section *Register
+unit*) was read against the requirements and the released design. Reads
+that meet a delivery, a close or a swap, N = 1, definitions that never
+match, the offsets 0x07C, 0x080, 0x0FC and 0x100, writes, a timed-out
+bridge and both resets were traced to the planned outcome, and
+``read_data_q`` is behind no clock gate, so the clock tree and the chains
+can stay as released. Six faults were found in the way the change is
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Each count and half net gains a pin, and the ECO removes a changed
+       net's whole wire, so all 288 are routed again end to end, their
+       branches to the matcher and the drain sequencer included, with
+       repeaters sized on global routes. Release 1.0's timing ECO read
+       -0.573 ns after routing, with an added buffer at 1.443 ns of slew.
+     - serious
+     - The ECO extracts in a session of its own, and a pass after its
+       route sizes its new cells from the routed parasitics. The count
+       paths to the matcher and the drain sequencer are reported before
+       and after.
+     - the ECO record's table of those endpoints before and after
+       (``def-state-2``: count paths to the matcher and the drain
+       sequencer at +2.904 and +3.135 ns, from +3.192 and +3.255 ns; no
+       driver needed sizing) and the ECO configuration's slack and
+       electrical checks at release (``top-def-state-release-1``)
+   * - E2
+     - The project's own checks read release 1.0's layout: flat timing
+       and the clock report the base top's sign-off outputs, hold
+       buffers, scan and reset ``build/bsa_top/final.odb``, TopMetal2 the
+       base GDS and the RTL reset check the released RTL.
+     - serious
+     - ``RELEASE`` (1.1 by default) points every check at the ECO's
+       netlist, parasitics, database, GDS and patched RTL. Utilization
+       stands from the released placement, which the ECO keeps.
+     - ``make check-own`` in the release run on the ECO layout, whose
+       ``inputs.txt`` names the sign-off run ``bsa_top_def_state`` and the
+       ECO's database and GDS with their checksums, and
+       ``make check-own-bad`` on the same inputs
+   * - E3
+     - The budget counted one band crossing. The select address crosses
+       to the select and the data comes back, and at 2.4 mm each way the
+       path reads about 7.0 ns of 7.353.
+     - minor
+     - Both legs and the address tree are budgeted, and the select is
+       placed between the count registers and the register unit, about
+       5.0 ns in all.
+     - the ECO configuration's setup at the slow corner
+       (``top-def-state-release-1``) and the read path through the select
+       in the ECO record (+2.677 ns in flow analysis, each leg about
+       0.27 mm)
+   * - E4
+     - The synthesis and final scripts write by level name, so the
+       copy's synthesis and finish would overwrite the netlist that the
+       base floorplan reads and the database that the [frozen] check
+       starts from.
+     - minor
+     - The copy is synthesized and finished in ``build/bsa_top_def_state``
+       by the released scripts, run from a folder in which
+       ``build/bsa_top`` leads to that tree, and the ECO's databases have
+       names of their own there.
+     - the release run (``runs/release_1.1.rst``), in which release
+       1.0's GDS, netlists, LEF and Liberty equal the checksums of release
+       1.0's manifest, and the frozen check, which starts from
+       ``build/bsa_top/final.odb``
+   * - E5
+     - A slice source copied into the patch tree is not among the slice
+       run's inputs, so an edit to it would pass the ``levels`` check
+       unseen.
+     - minor
+     - The copy holds only the changed files, and its design file names
+       the others by their released paths.
+     - the ECO configuration's ``levels`` check at release
+       (``top-def-state-release-1``)
+   * - E6
+     - A clean clone without the lock beside it skips the lock check, as
+       release 1.0's first slice run did.
+     - minor
+     - The release run's clone has the lock beside it.
+     - the ECO configuration's lock check at release
+       (``top-def-state-release-1``)

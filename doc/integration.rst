@@ -7,6 +7,28 @@ block's southwest corner, next to the link PHY and CDR, and joins its
 supply straps from the chip's ring.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``DEF_STATE`` words at 0x080 to 0x0FC and
+reads ``ID`` as ``4253_4102`` (*Huia-BSA interface*, section *Register
+port*). Software can read a definition's pulse count and half bit before
+it requests a swap, and so tell which averages the swap would abandon.
+Every other register, response and wait state is as in release 1.0.
+
+The change is an ECO on release 1.0's final layout. Ports, pins, pin
+order, outline, clock tree and placement are those of release 1.0, as
+the sign-off command's frozen check shows (no start cell moved, resized
+or removed). The slice and its views and budgets are unchanged, byte for
+byte. The top's netlist, GDS, SPEF and Liberty views are new, written
+from the ECO's layout, and the top's LEF has the same pins as release
+1.0's, with obstructions that follow the new wires. On the ECO layout
+(run ``def-state-2``) the flat core-clock insertion is 3.692 ns at the
+slow corner and 1.609 ns at the fast one, the flat skew 0.497 ns and
+0.255 ns, the slice budgets hold with a least margin of 0.052 ns, and flat
+timing gives +0.045 ns of setup (``func``, slow) and +0.054 ns of hold
+(fast), against +0.068 ns and +0.054 ns for release 1.0.
+
 Hand-off views
 --------------
 

@@ -116,4 +116,4 @@ antenna-probe``. The top GDS equals that of top-final-4 byte for byte, so
 their figures on that GDS stand (``runs/excerpts/bsa_top_density.txt``,
 ``runs/excerpts/bsa_top_antenna_probe.txt``).
 
-Release 1.0 is commit ``d7b5e2d``, tagged ``v1.0``.
+Release 1.0 is commit ``d7b5e2d``. The tag ``v1.0`` was set in the clone of the release run only and is not in the repository, so the commit names the release.
