@@ -500,3 +500,103 @@ the stage that measures them has run.
      - 0
      - 733,250
      - Release 1.0
+   * - release-1.1-base
+     - both
+     - make -j2 final on a clean clone of b5040d0 with an empty build folder (3 h 44 min): release 1.0's stages at both levels; slice GDS, netlist, LEF and Liberty and top GDS and netlist equal release 1.0's manifest checksums
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 264,630 / 733,250
+     - Release 1.1
+   * - def-state-dry-1
+     - bsa_top
+     - ECO edit session on the released route database (3 threads), before the final database existed: splice, placement and incremental route work, 490 nets routed again, detailed routing from 2,589 to 0 violations in about 70 minutes; stopped in its antenna round when the release run needed the cores
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - Definition state ECO
+   * - slice-release-5
+     - bsa_slice
+     - signoff run --release inside the release run at 8711263, lock beside the clone: SIGNOFF PASS, 30 checks
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,630
+     - Release 1.1
+   * - def-state-1
+     - bsa_top
+     - ECO stage inside the release run at 8711263 (12 threads): edit session routed to 0 violations (2,029 s, one antenna round, 7 diodes); sizing session stopped on an input port in its driver list (no pin smp_data[56]); its routed database read -0.345 ns on released read paths (reg_rdata[7]), the select's address loads on the bridge's address registers (0.114 pF on definition_word[1])
+     - -0.345 (read path, flow)
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - Definition state ECO
+   * - slice-release-6
+     - bsa_slice
+     - signoff run --release inside the release run at 6520a95: SIGNOFF PASS, 30 checks
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,630
+     - Release 1.1
+   * - def-state-2
+     - bsa_top
+     - ECO stage inside the release run at 6520a95 (12 threads): buffers beside the released address drivers; 180 cells added (137 patch, 43 buffers), none removed, resized or moved, 490 nets with new pins, 807 rerouted, 0 DRC, one antenna round (6 diodes), no driver to size; read path +0.121 ns and select +2.677 ns (flow, slow); the configuration's sign-off was stopped two minutes in to add its goals
+     - +0.121 (read path, flow)
+     - --
+     - +0.043 (fast, flow)
+     - 0
+     - 0
+     - --
+     - Definition state ECO
+   * - slice-release-7
+     - bsa_slice
+     - signoff run --release inside the release run at 8fd18a0: SIGNOFF PASS, 30 checks
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,630
+     - Release 1.1
+   * - top-def-state-release-1
+     - bsa_top
+     - signoff run --release on bsa_top_def_state inside the release run at 8fd18a0 (12 cores, 67 minutes): SIGNOFF FAIL, 29 passed (frozen with 180 cells added, 0 removed, resized or moved, 807 nets rerouted; goals; equiv; rtl; coverage 98.7% / 98.5%; mutants 27 of 30 and 16 of 20; clock slew 97.9 ps; IR 0.25%); failed lvs (inside/bsa_slice) and levels, since make started the slice's run beside it, and record (no row yet); power 30.7 mW without the slices for the same reason
+     - +0.045
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 737,586
+     - Definition state ECO, Release 1.1
+   * - check-own-def-state-1
+     - both
+     - make check-own, slice-budgets, check-slice-budgets, check-own-bad and check-slice-budgets-bad in the release clone on the ECO layout and the export of top-def-state-release-1: all pass, every bad input rejected; flat setup +0.045 ns (func slow), hold +0.054 ns (fast), insertion 3.692 / 1.609 ns, skew 0.497 / 0.255 ns, hold buffers 2.44% / 0.77%, 17,078 flops on 12 chains, least slice budget margin 0.052 ns
+     - +0.045
+     - 0
+     - +0.054 (fast)
+     - --
+     - --
+     - --
+     - Release 1.1
+   * - handoff-def-state-1
+     - both
+     - make handoff and make handoff-readback in the release clone on def-state-2 and the export of top-def-state-release-1: 25 files (runs/excerpts/handoff_manifest_def_state.csv); the slice's GDS, LEF, Liberty, netlist and budgets equal release 1.0's checksums; read-back 1 of 21 port checks off at each corner, core_rst_n -1.904 ns slow and -0.385 ns fast, as at release 1.0 (pending)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.1

@@ -19,83 +19,126 @@ behaviour), *Huia-BSA specification* (structure, pipelines, clocks),
 every run (`runs/runs.rst`), a record of each run that decided something,
 the layout pictures and report excerpts.
 
+## Release 1.1
+
+Release 1.1 adds `DEF_STATE`, 32 read-only words at 0x080 to 0x0FC with
+each definition's pulse count and half bit, and reads `ID` as
+`4253_4102` (*Huia-BSA interface*, section *Register port*). It is made
+as an ECO on release 1.0's final top database. The released RTL, model,
+bench and flow scripts stay as they are. The RTL, model and bench changes
+are patches in `eco/` that make applies to a copy in
+`build/bsa_top_def_state/src`, whose design file
+(`designs/bsa_top_def_state.json`) names the unchanged files by their
+released paths. A script stage (`eco/def_state.tcl`) splices a separately
+mapped 137-cell select and glue into the released layout, with 43
+buffers on the select address (`runs/def_state_eco.rst`). The slice is
+not touched. The ECO's sign-off configuration is
+`signoff/bsa_top_def_state.toml`: the locked limits of the top, a
+[frozen] table (ports, pins, pin order, outline, clock tree and placement
+of release 1.0's final database) and goals on the cells and nets that
+the ECO changes.
+
+The release run (`runs/release_1.1.rst`) is one clean clone with an empty
+build folder and the lock beside it. `make -j2 final` rebuilt release
+1.0's stages, whose GDS, netlists, LEF and Liberty equal release 1.0's
+checksums, and `make -j2 signoff SIGNOFF_ARGS=--release` then ran the ECO
+(`def-state-2`), the sign-off command on both levels and the project's
+checks on the ECO layout. The slice gives **SIGNOFF PASS** at release
+(`slice-release-7`, 30 checks). The ECO configuration's run at release
+(`top-def-state-release-1`) passed 29 checks, the frozen check and the
+goals among them, and failed three: `lvs` and `levels` found no slice
+run, because make started the two runs together once the ECO was built,
+and `record` had no row yet for the new configuration. The Makefile now
+starts a top's run only after the slice's (`59736e1`). A run with
+`--record` (`top-def-state-record-1`), which writes the configuration's
+row, was started after it in the same clone and had not ended at this
+commit.
+`make check-own` passes whole on the ECO layout, and so do the slice
+budgets. **Release 1.1 is therefore not yet signed off**: one run of the
+ECO configuration at release is still to be made.
+
+The release run's figures come from commit `8fd18a0`, at which the ECO
+layout was built and signed off, and the table names the run of each.
+
 ## Release 1.0
 
-Release 1.0 is commit `d7b5e2d` (tag `v1.0`). The RTL is frozen
-(*Huia-BSA specification*, section *RTL freeze*); one change followed
-under the freeze rule (C1 in *Design review*, section *Changes after RTL
-freeze*).
-
-`make -j2 signoff SIGNOFF_ARGS=--release` rebuilt both levels from a
-clean clone to GDS, ran the sign-off command at release on each and then
-`make check-own`, in 4 hours 52 minutes (`runs/release_1.0.rst`). Every stage's
-database, netlist, GDS and view came out byte for byte as those of the
-fourth build (`runs/fourth_build.rst`), which the figures below also
-name: slice `slice-final-3`, top `top-final-4`. Both levels give
-**SIGNOFF PASS** at release (`slice-release-4`, 30 checks;
-`top-release-2`, 31 checks), and every project check passes on the
-same layouts, with reports equal byte for byte to the fourth build's, so
-the design is signed off. `make handoff` then wrote the hand-off views
-(manifest with checksums in `runs/excerpts/handoff_manifest.csv`). The
-build itself is that of commit `b04e86e`; the later commits up to the
-release add the step that writes the top's hand-off Liberty, and records.
+Release 1.0 is commit `d7b5e2d`; no tag marks it in the repository. The
+RTL is frozen (*Huia-BSA specification*, section *RTL freeze*); one
+change followed under the freeze rule (C1 in *Design review*, section
+*Changes after RTL freeze*). Its release run rebuilt both levels from a
+clean clone in 4 hours 52 minutes and gave **SIGNOFF PASS** at release on
+both levels (`slice-release-4`, 30 checks; `top-release-2`, 31 checks),
+with every project check passing (`runs/release_1.0.rst`). The release
+1.1 run rebuilt its stages again with the same checksums. To rebuild and
+sign off release 1.0 from this commit, run `make -j2 signoff RELEASE=1.0
+SIGNOFF_ARGS=--release`: the stages are the same, and the top's sign-off,
+the own checks and the hand-off then read `build/bsa_top`.
 
 ## Targets
 
+Release 1.1, on the ECO layout (`def-state-2`) with the slice of release
+1.0. The top's figures come from the sign-off run `top-def-state-release-1`
+and the project's checks on its netlists and parasitics.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| frame spacing of the workload | at most 256 cycles | 256 | bench `workload` |
-| pulses lost in the workload | 0 | 0 | bench `workload` |
-| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-5` |
-| top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-signoff-5` |
-| utilization after global placement | 52% | slice 52.5%, top 52.5% | `make check-utilization` on `top-final-4` |
-| slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-signoff-5` |
-| slice sign-off | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 checks | `slice-signoff-5`; release `slice-release-4` |
-| top setup, hold (worst mode and corner) | 0 | +0.068 ns (func slow), +0.040 ns (fast); flat +0.068 ns (func slow), +0.054 ns (fast) | `top-signoff-5`; `make check-flat-timing` |
-| clock slew, typical corner | at most 150 ps | 97.9 ps, no pin over (255.1 ps on the third build) | `top-signoff-5` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks; release PASS, 31 checks | `top-signoff-5`; release `top-release-2` |
-| core-clock insertion, flat | at most 5.1 ns | 3.693 ns slow, 1.609 ns fast | `make check-clock-report` on `top-final-4` |
-| core-clock skew, flat | at most 0.6 ns | 0.498 ns slow, 0.255 ns fast | `make check-clock-report` on `top-final-4` |
-| hold buffers | under 10% of cell area | slice 2.44%, top 0.78% | `make check-hold-buffers` on `top-final-4` |
-| TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains) | `make check-own` checks on `top-final-4` |
-| slice budgets in the assembled design | pass | pass, least margin 0.047 ns (slice 2's clock pin, slow) | `make check-slice-budgets` on `top-final-4` |
-| static IR drop | 1.5% per level | slice 0.11%; top 0.40% | `slice-signoff-5`, `top-signoff-5` |
-| DRC, LVS, routing, antenna, electrical | clean | clean at both levels | `slice-signoff-5`, `top-signoff-5` |
-| power at the workload | | slice 31.0 mW; top 154.7 mW with the slices | `slice-signoff-5`, `top-signoff-5` |
-| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.8% | `slice-signoff-5`, `top-signoff-5` |
+| frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, `top-def-state-release-1` |
+| pulses lost in the workload | 0 | 0 | bench `workload`, `top-def-state-release-1` |
+| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-release-7` |
+| top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-def-state-release-1` |
+| utilization after global placement | 52% | slice 52.5%, top 52.5% (released placement, which the ECO keeps) | `make check-utilization` |
+| slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-release-7` |
+| slice sign-off | SIGNOFF PASS | release PASS, 30 checks | `slice-release-7` |
+| top setup, hold (worst mode and corner) | 0 | +0.045 ns (func slow), +0.039 ns (fast); flat +0.045 ns (func slow), +0.054 ns (fast) | `top-def-state-release-1`; `make check-flat-timing` |
+| top sign-off | SIGNOFF PASS | release run FAIL, 29 passed, failed lvs and levels (no slice run yet) and record (no row) | `top-def-state-release-1` |
+| frozen design and ECO goals | ports, pins, pin order, outline, clock tree, placement kept; at most 180 cells added, none removed, resized or moved, 850 nets rerouted | all kept; 180 added, 0 removed, resized or moved, 807 nets rerouted | `top-def-state-release-1` |
+| core-clock insertion, flat | at most 5.1 ns | 3.692 ns slow, 1.609 ns fast | `make check-clock-report` |
+| core-clock skew, flat | at most 0.6 ns | 0.497 ns slow, 0.255 ns fast | `make check-clock-report` |
+| hold buffers | under 10% of cell area | slice 2.44%, top 0.77% | `make check-hold-buffers` |
+| TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains; reset on the patched RTL and the ECO netlist) | `make check-own` |
+| slice budgets in the assembled design | pass | pass, least margin 0.052 ns | `make check-slice-budgets` |
+| static IR drop | 1.5% per level | slice 0.11%; top 0.25% | `slice-release-7`, `top-def-state-release-1` |
+| DRC, LVS, routing, antenna, electrical | clean | clean at the slice; at the top clean but for LVS inside the slice, not judged for want of the slice's run | `slice-release-7`, `top-def-state-release-1` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs) | `slice-release-7`, `top-def-state-release-1` |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 16 of 20 | `top-def-state-release-1` |
 
-Excerpts in `runs/excerpts/`: `flat_checks.txt` (flat timing, the flat
-clock report and the other own checks), `bsa_top_clock_tree.txt` (the
-tree as built), `bsa_top_signoff.txt` and `bsa_top_worst_paths.txt`,
-`slice_budgets_check.txt`, `bsa_top_readback.txt`,
-`bsa_top_density.txt`, `bsa_top_antenna_probe.txt` and
-`handoff_manifest.csv`.
+The own checks ran in the release clone on the export of
+`top-def-state-release-1`; `build/checks/inputs.txt` names the runs and
+files that they read, with checksums. Excerpts in `runs/excerpts/`:
+`def_state_checks.txt` (flat timing, the flat clock report and the other
+own checks on the ECO layout), `bsa_top_def_state_signoff.txt`,
+`bsa_top_def_state_antenna_probe.txt`, and release 1.0's files.
 
 ## Closed and open
 
-Closed: the flat core-clock skew (0.498 ns slow), setup and hold at each
-level and flat, the typical corner's clock slew, the slice budgets, and
-the release rebuild from a clean clone.
+Closed: the definition state read-back in RTL, model, bench and layout,
+with its function checks in CI; the ECO's equivalence with the patched
+copy and the patched RTL; the frozen design; setup and hold at each level
+and flat on the ECO layout; the own checks on the ECO layout; the
+hand-off of release 1.1 (`make handoff`, 25 files, manifest in
+`runs/excerpts/handoff_manifest_def_state.csv`). The slice's hand-off
+files equal release 1.0's, the SPEF files apart, whose only record is a
+checksum over their dated header, and the top's LEF has release 1.0's
+pins.
 
-Open, each in `signoff/pending` with its figure and cause; neither is a
-check of the sign-off command or a target of the requirements:
+Open:
 
-- the read-back of the top's hand-off Liberty, on `core_rst_n` alone
-  (-1.904 ns at the slow corner), whose maximum delay leaves out the
-  clock latency and cannot be carried in a view. The other 20 port checks
-  agree with flat timing within 0.011 ns at both corners, since the
-  hand-off view's input checks are measured flat with the derates
-  (`runs/view_derates.rst`; up to 0.36 ns optimistic before);
-- the stricter antenna deck's 2 markers over 220 (worst 242.2, inside
-  slice 0 by its pin edge; `runs/excerpts/bsa_top_antenna_probe.txt`),
-  where the diode on `pulse_first[22]` stands 20 um from the hold cell it
-  protects and joins it only through a Metal5 jumper. A trial with every
-  slice input diode abutting its gate clears them (worst 214.0) but
-  brings a new slew miss in the rebuilt slice, so it is kept as a patch
-  outside the release (`runs/antenna_trial.rst`).
+- the ECO configuration's sign-off at release: `top-def-state-release-1`
+  failed on the run order and the missing record row, as above. The
+  next step is the recording run's row in `runs/signoff.csv`, then one
+  run at release (about 70 minutes; nothing of the ECO is redone).
+- as at release 1.0, each in `signoff/pending` with its figure and cause,
+  neither a check of the sign-off command nor a target of the
+  requirements: the read-back of the top's hand-off Liberty on
+  `core_rst_n` (-1.904 ns at the slow corner on release 1.0's views,
+  `runs/view_derates.rst`), and the stricter antenna deck's 2 markers
+  over 220 (worst 242.2, inside slice 0 by its pin edge), which the ECO's
+  GDS shows unchanged (`runs/excerpts/bsa_top_def_state_antenna_probe.txt`,
+  `runs/antenna_trial.rst`).
 
 Every metal layer is under the kit's density minimums, since the block is
-delivered unfilled for chip-level fill (`runs/excerpts/bsa_top_density.txt`).
+delivered unfilled for chip-level fill (`runs/excerpts/bsa_top_density.txt`,
+on release 1.0's GDS; not run on the ECO's).
 
 ## Rebuilding and hand-off
 
@@ -104,33 +147,39 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the slice through global placement, the early
+checks on the slice, on the released top and on the ECO configuration
+(on the patched copy), the slice through global placement, the early
 constraint checks on the placed slice and the synthesized top, the
 floorplan check with its bad input, and the four-state reset simulation
-with its bad input.
+on the patched RTL with its bad input.
 
-`make final` builds both levels to GDS (the slice first, since the top
-uses its views; each stage reruns only when its inputs' content changes;
-the slice's stages and the top's up to placement run at 8 threads and the
-top's later stages at 12, pinned in the Makefile, since a run repeats
-exactly only at a fixed count), and `make signoff` does that, runs the
-sign-off command on each level (with `-j2`, the slice's run beside the
-top's stages; `SIGNOFF_ARGS=--release` for a release) and then
-`make check-own`, the project's own checks: flat timing across both
-levels at three corners, the flat clock report, hold-buffer share,
-TopMetal2 spacing, scan shift through every chain, utilization and the
-four-state reset simulation. `make check-own-bad` shows each of them
-failing on its bad input. `make handoff` writes the hand-off views of
-both levels (GDS, LEF with antenna data, Liberty at three corners, the
-final netlists, SPEF at three corners, SDC by mode), the slice budgets,
-the flat clock report and a manifest with checksums into
-`build/handoff`. The top's Liberty there is the flow's view with its
-input checks and output delays measured on the flat netlists, the checks
-with the 5% derates. `make check-slice-budgets` and `make handoff-readback`
-hold the assembled design to the slice budgets and the top's Liberty
-view to the flat netlists. The probes `make density-probe` and
-`make antenna-probe` run the kit's density deck and a stricter copy of
-its antenna deck on the top's GDS.
+`make final` builds release 1.0's stages at both levels to GDS (the
+slice first, since the top uses its views; each stage reruns only when
+its inputs' content changes; the slice's stages and the top's up to
+placement run at 8 threads and the top's later stages at 12, pinned in
+the Makefile, since a run repeats exactly only at a fixed count).
+`make def-state-final` applies the patches, synthesizes the copy, maps
+the patch and runs the ECO stage on the top's final database, into
+`build/bsa_top_def_state` (12 threads). `make signoff` does all that,
+runs the sign-off command on the slice and then on the ECO configuration
+(`SIGNOFF_ARGS=--release` for a release), and then `make check-own` and
+the slice budgets on the ECO layout: flat timing across both levels at
+three corners, the flat clock report, hold-buffer share, TopMetal2
+spacing, scan shift through every chain, utilization and the four-state
+reset simulation on the patched RTL and on the ECO netlist.
+`make check-own-bad` shows each of them failing on its bad input.
+`RELEASE=1.0` on any of these targets points them at release 1.0's top
+instead. `make handoff` writes the hand-off views of both levels (GDS,
+LEF with antenna data, Liberty at three corners, the final netlists,
+SPEF at three corners, SDC by mode), the slice budgets, the flat clock
+report and a manifest with checksums into `build/handoff`. The top's
+Liberty there is the flow's view with its input checks and output delays
+measured on the flat netlists, the checks with the 5% derates.
+`make check-slice-budgets` and `make handoff-readback` hold the assembled
+design to the slice budgets and the top's Liberty view to the flat
+netlists. The probes `make density-probe` and `make antenna-probe` run
+the kit's density deck and a stricter copy of its antenna deck on the
+top's GDS (`ANTENNA_GDS=build/bsa_top_def_state/final.gds` for the ECO's).
 
 ## Tools
 
@@ -142,6 +191,6 @@ its antenna deck on the top's GDS.
 | Verilator | 5.046 |
 | Icarus Verilog | 13.0 |
 | KLayout | 0.30 |
-| GNU make, jq, Python 3 with docutils | |
+| GNU make, GNU patch, jq, Python 3 with docutils | |
 | IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) | 0.3.0 |
 | OpenROAD-flow-scripts platform files (`$FLOW_HOME/platforms/ihp-sg13g2`) | |
