@@ -324,8 +324,11 @@ made.
      - minor
      - The copy holds only the changed files, and its design file names
        the others by their released paths.
-     - the ECO configuration's ``levels`` check at release
-       (``top-def-state-release-1``)
+     - the ECO configuration's ``levels`` check: failed at release in
+       ``top-def-state-release-1``, because make started the slice's run
+       beside it (the slice's sources were not the cause); the runs are
+       ordered since ``59736e1``, and the check passes again in
+       ``top-def-state-record-1``
    * - E6
      - A clean clone without the lock beside it skips the lock check, as
        release 1.0's first slice run did.

@@ -189,9 +189,12 @@ after the slice's. The record check needs a row of the new configuration
 in ``runs/signoff.csv``, which only a run with ``--record`` writes, and a
 release run cannot record.
 
-A run with ``--record`` (``top-def-state-record-1``) was started after
-it to write the configuration's row, and had not ended when this record
-was written.
+``top-def-state-record-1`` then ran with ``--record`` in the same clone,
+after the slice's run had ended (12 cores, 67 minutes): SIGNOFF PASS, 31
+checks, lvs (11 of 11, the slice judged by its own run) and levels
+included, with the same slack and frozen figures and 154.8 mW with the
+slices. It wrote the configuration's row in ``runs/signoff.csv``. It is
+not a release run, so release 1.1 still needs one run at release.
 
 Not run on the ECO layout: ``make density-probe`` (the layout is
 unfilled, as at release 1.0). ``make antenna-probe`` on the ECO's GDS

@@ -115,6 +115,13 @@ LEF has release 1.0's pins. The read-back of the top's Liberty is off on
 release 1.0 (``excerpts/bsa_top_def_state_readback.txt``, listed in
 ``signoff/pending``).
 
-A sign-off run with ``--record`` (``top-def-state-record-1``) was then
-started in the same clone to write the ECO configuration's row in
-``runs/signoff.csv``. It had not ended when this record was written.
+A sign-off run with ``--record`` (``top-def-state-record-1``) then ran in
+the same clone, with the slice's run already ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS bsa_top_def_state: 31 passed; not applicable: rebuilt, faults, record
+
+It wrote the configuration's row in ``runs/signoff.csv``. A recording run
+is not a release run, and release 1.1 is not signed off until one run at
+release passes.

@@ -600,3 +600,13 @@ the stage that measures them has run.
      - --
      - --
      - Release 1.1
+   * - top-def-state-record-1
+     - bsa_top
+     - signoff run --record on bsa_top_def_state in the release clone at 8fd18a0, after the slice's run had ended (12 cores, 67 minutes): SIGNOFF PASS, 31 checks, lvs and levels included; figures as top-def-state-release-1, power 154.8 mW with the slices; row written to runs/signoff.csv
+     - +0.045
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 737,586
+     - Definition state ECO, Release 1.1

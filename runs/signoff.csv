@@ -31,3 +31,19 @@ bsa_top,setup_slack_ns,0.067907
 bsa_top,synth_cells,20168
 bsa_top,timed_endpoints,43539
 bsa_top,wire_length_um,3.12888e+06
+bsa_top_def_state,bench_cycles,12061
+bsa_top_def_state,bench_dropped_pulses,0
+bsa_top_def_state,bench_frame_cycles,256
+bsa_top_def_state,cell_area_um2,737586
+bsa_top_def_state,core_area_um2,4.55775e+06
+bsa_top_def_state,die_area_um2,4.59433e+06
+bsa_top_def_state,excepted_endpoints,9588
+bsa_top_def_state,exceptions,16
+bsa_top_def_state,hold_slack_ns,0.038651
+bsa_top_def_state,max_delays_ns,7.353
+bsa_top_def_state,period_ns,7.353
+bsa_top_def_state,power_mw,154.782
+bsa_top_def_state,setup_slack_ns,0.044895
+bsa_top_def_state,synth_cells,20529
+bsa_top_def_state,timed_endpoints,43539
+bsa_top_def_state,wire_length_um,3.19813e+06

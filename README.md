@@ -50,9 +50,10 @@ goals among them, and failed three: `lvs` and `levels` found no slice
 run, because make started the two runs together once the ECO was built,
 and `record` had no row yet for the new configuration. The Makefile now
 starts a top's run only after the slice's (`59736e1`). A run with
-`--record` (`top-def-state-record-1`), which writes the configuration's
-row, was started after it in the same clone and had not ended at this
-commit.
+`--record` in the same clone (`top-def-state-record-1`, 12 cores, 67
+minutes) then gave **SIGNOFF PASS**, 31 checks, lvs and levels included,
+and wrote the configuration's row in `runs/signoff.csv`; a recording
+run is not a release run.
 `make check-own` passes whole on the ECO layout, and so do the slice
 budgets. **Release 1.1 is therefore not yet signed off**: one run of the
 ECO configuration at release is still to be made.
@@ -90,7 +91,8 @@ and the project's checks on its netlists and parasitics.
 | slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-release-7` |
 | slice sign-off | SIGNOFF PASS | release PASS, 30 checks | `slice-release-7` |
 | top setup, hold (worst mode and corner) | 0 | +0.045 ns (func slow), +0.039 ns (fast); flat +0.045 ns (func slow), +0.054 ns (fast) | `top-def-state-release-1`; `make check-flat-timing` |
-| top sign-off | SIGNOFF PASS | release run FAIL, 29 passed, failed lvs and levels (no slice run yet) and record (no row) | `top-def-state-release-1` |
+| top sign-off | SIGNOFF PASS | PASS, 31 checks (recording run); release run FAIL, 29 passed, failed lvs and levels (no slice run yet) and record (no row) | `top-def-state-record-1`; `top-def-state-release-1` |
+| power at the workload | | slice 31.0 mW; top 154.8 mW with the slices | `slice-release-7`, `top-def-state-record-1` |
 | frozen design and ECO goals | ports, pins, pin order, outline, clock tree, placement kept; at most 180 cells added, none removed, resized or moved, 850 nets rerouted | all kept; 180 added, 0 removed, resized or moved, 807 nets rerouted | `top-def-state-release-1` |
 | core-clock insertion, flat | at most 5.1 ns | 3.692 ns slow, 1.609 ns fast | `make check-clock-report` |
 | core-clock skew, flat | at most 0.6 ns | 0.497 ns slow, 0.255 ns fast | `make check-clock-report` |
@@ -124,9 +126,10 @@ pins.
 Open:
 
 - the ECO configuration's sign-off at release: `top-def-state-release-1`
-  failed on the run order and the missing record row, as above. The
-  next step is the recording run's row in `runs/signoff.csv`, then one
-  run at release (about 70 minutes; nothing of the ECO is redone).
+  failed on the run order and the missing record row, as above. Both
+  causes are mended (`59736e1`, and the row from `top-def-state-record-1`),
+  and one run at release remains (about 70 minutes; nothing of the ECO
+  is redone).
 - as at release 1.0, each in `signoff/pending` with its figure and cause,
   neither a check of the sign-off command nor a target of the
   requirements: the read-back of the top's hand-off Liberty on
