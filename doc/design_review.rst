@@ -277,7 +277,7 @@ made.
        (``def-state-2``: count paths to the matcher and the drain
        sequencer at +2.904 and +3.135 ns, from +3.192 and +3.255 ns; no
        driver needed sizing) and the ECO configuration's slack and
-       electrical checks at release (``top-def-state-release-1``)
+       electrical checks at release (``top-def-state-release-2``)
    * - E2
      - The project's own checks read release 1.0's layout: flat timing
        and the clock report the base top's sign-off outputs, hold
@@ -287,7 +287,8 @@ made.
      - ``RELEASE`` (1.1 by default) points every check at the ECO's
        netlist, parasitics, database, GDS and patched RTL. Utilization
        stands from the released placement, which the ECO keeps.
-     - ``make check-own`` in the release run on the ECO layout, whose
+     - ``make check-own`` in the release run on the ECO layout
+       (``check-own-def-state-2``), whose
        ``inputs.txt`` names the sign-off run ``bsa_top_def_state`` and the
        ECO's database and GDS with their checksums, and
        ``make check-own-bad`` on the same inputs
@@ -300,7 +301,7 @@ made.
        placed between the count registers and the register unit, about
        5.0 ns in all.
      - the ECO configuration's setup at the slow corner
-       (``top-def-state-release-1``) and the read path through the select
+       (``top-def-state-release-2``, +0.045 ns) and the read path through the select
        in the ECO record (+2.677 ns in flow analysis, each leg about
        0.27 mm)
    * - E4
@@ -327,12 +328,14 @@ made.
      - the ECO configuration's ``levels`` check: failed at release in
        ``top-def-state-release-1``, because make started the slice's run
        beside it (the slice's sources were not the cause); the runs are
-       ordered since ``59736e1``, and the check passes again in
-       ``top-def-state-record-1``
+       ordered since ``59736e1``, and the check passes in
+       ``top-def-state-record-1`` and at release in
+       ``top-def-state-release-2``
    * - E6
      - A clean clone without the lock beside it skips the lock check, as
        release 1.0's first slice run did.
      - minor
      - The release run's clone has the lock beside it.
      - the ECO configuration's lock check at release
-       (``top-def-state-release-1``)
+       (``top-def-state-release-1`` and ``top-def-state-release-2``) and
+       the slice's (``slice-release-8``), in the release run's clone

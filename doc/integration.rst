@@ -23,7 +23,8 @@ or removed). The slice and its views and budgets are unchanged, byte for
 byte. The top's netlist, GDS, SPEF and Liberty views are new, written
 from the ECO's layout, and the top's LEF has the same pins as release
 1.0's, with obstructions that follow the new wires. On the ECO layout
-(run ``def-state-2``) the flat core-clock insertion is 3.692 ns at the
+(run ``def-state-2``, which the release run rebuilt byte for byte as
+``def-state-3``) the flat core-clock insertion is 3.692 ns at the
 slow corner and 1.609 ns at the fast one, the flat skew 0.497 ns and
 0.255 ns, the slice budgets hold with a least margin of 0.052 ns, and flat
 timing gives +0.045 ns of setup (``func``, slow) and +0.054 ns of hold

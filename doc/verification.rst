@@ -489,8 +489,9 @@ mutants, all           16      27 of 30 (bar 26)    27 of 30
 mutants, control       16      17 of 20 (bar 14)    16 of 20
 =====================  ======  ===================  ===================
 
-At release only the twelve runs count. The ECO configuration's run at
-release (``top-def-state-release-1``) measured the same: 98.7% of lines,
+At release only the twelve runs count. The ECO configuration's runs at
+release (``top-def-state-release-1`` and, in the release run,
+``top-def-state-release-2``) measured the same: 98.7% of lines,
 98.5% of branches, mutants 27 of 30 and 16 of 20, and the bench and the
 gate-level runs on the copy's synthesis and the ECO's final netlist pass
 (16 and 24 items).

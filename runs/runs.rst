@@ -610,3 +610,63 @@ the stage that measures them has run.
      - 0
      - 737,586
      - Definition state ECO, Release 1.1
+   * - release-1.1-run
+     - both
+     - make -j2 signoff SIGNOFF_ARGS=--release on a clean clone of 57758dc with an empty build folder and the lock beside it (6 h 3 min): release 1.0's stages at both levels (slice GDS, netlist, LEF and Liberty and top netlist equal release 1.0's manifest checksums), the ECO, the sign-off command at release on the slice and then on the ECO configuration, make check-own and the slice budgets
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 264,627 / 737,586
+     - Release 1.1
+   * - slice-release-8
+     - bsa_slice
+     - signoff run --release inside release-1.1-run, lock beside the clone: SIGNOFF PASS, 30 checks
+     - +0.165
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 264,627
+     - Release 1.1
+   * - def-state-3
+     - bsa_top
+     - ECO stage inside release-1.1-run (12 threads; edit 2,747 s): GDS and final netlist equal def-state-2's byte for byte; 180 cells added, none removed, resized or moved, 807 nets rerouted, 0 DRC
+     - +0.121 (read path, flow)
+     - --
+     - +0.043 (fast, flow)
+     - 0
+     - 0
+     - --
+     - Release 1.1
+   * - top-def-state-release-2
+     - bsa_top
+     - signoff run --release on bsa_top_def_state inside release-1.1-run, after the slice's run (12 cores, 88 minutes): SIGNOFF PASS, 32 checks, lock, frozen, goals, lvs, levels and record included; coverage 98.7% / 98.5%, mutants 27 of 30 and 16 of 20, clock slew 97.9 ps, IR 0.40%, power 154.8 mW with the slices
+     - +0.045
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 737,586
+     - Release 1.1
+   * - check-own-def-state-2
+     - both
+     - make check-own, make slice-budgets and make check-slice-budgets inside release-1.1-run on def-state-3 and the export of top-def-state-release-2 (10 minutes): all pass with the figures of check-own-def-state-1; flat setup +0.045 ns (func slow), hold +0.054 ns (fast), insertion 3.692 / 1.609 ns, skew 0.497 / 0.255 ns, hold buffers 2.44% / 0.77%, 17,078 flops on 12 chains, least slice budget margin 0.052 ns
+     - +0.045
+     - 0
+     - +0.054 (fast)
+     - --
+     - --
+     - --
+     - Release 1.1
+   * - density-def-state-1
+     - bsa_top
+     - make density-probe DENSITY_GDS=build/bsa_top_def_state/final.gds in the release clone on def-state-3's GDS (2 threads, 10 min): every metal layer under the kit's minimums (Metal2 21.75%, Metal5 10.32%, TopMetal1 9.88%), the same rule markers as release 1.0 (runs/excerpts/bsa_top_def_state_density.txt)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.1

@@ -38,28 +38,26 @@ not touched. The ECO's sign-off configuration is
 of release 1.0's final database) and goals on the cells and nets that
 the ECO changes.
 
-The release run (`runs/release_1.1.rst`) is one clean clone with an empty
-build folder and the lock beside it. `make -j2 final` rebuilt release
-1.0's stages, whose GDS, netlists, LEF and Liberty equal release 1.0's
-checksums, and `make -j2 signoff SIGNOFF_ARGS=--release` then ran the ECO
-(`def-state-2`), the sign-off command on both levels and the project's
-checks on the ECO layout. The slice gives **SIGNOFF PASS** at release
-(`slice-release-7`, 30 checks). The ECO configuration's run at release
-(`top-def-state-release-1`) passed 29 checks, the frozen check and the
-goals among them, and failed three: `lvs` and `levels` found no slice
-run, because make started the two runs together once the ECO was built,
-and `record` had no row yet for the new configuration. The Makefile now
-starts a top's run only after the slice's (`59736e1`). A run with
-`--record` in the same clone (`top-def-state-record-1`, 12 cores, 67
-minutes) then gave **SIGNOFF PASS**, 31 checks, lvs and levels included,
-and wrote the configuration's row in `runs/signoff.csv`; a recording
-run is not a release run.
-`make check-own` passes whole on the ECO layout, and so do the slice
-budgets. **Release 1.1 is therefore not yet signed off**: one run of the
-ECO configuration at release is still to be made.
+The release run (`runs/release_1.1.rst`) is one command,
+`make -j2 signoff SIGNOFF_ARGS=--release`, in a clean clone of
+`57758dc` with an empty build folder and the lock beside it (6 h 3 min).
+It rebuilt release 1.0's stages, whose GDS, netlists, LEF and Liberty
+equal release 1.0's checksums, ran the ECO (`def-state-3`, whose GDS and
+netlist equal those of the ECO built in the first clone, `def-state-2`,
+byte for byte), the sign-off command at release on the slice and on the
+ECO configuration, and the project's checks on the ECO layout. The base
+top's own sign-off run is left out, since no check reads it. The slice
+gives **SIGNOFF PASS** at release (`slice-release-8`, 30 checks), and so
+does the ECO configuration (`top-def-state-release-2`, 32
+checks, lock, frozen, goals, lvs and levels among them). `make
+check-own` passes whole on the ECO layout, and so do the slice budgets.
+**Release 1.1 is signed off.** An earlier clone's run at release of the
+ECO configuration (`top-def-state-release-1`) failed on the order of the
+two runs and a missing record row; both are mended, and the record keeps
+that run.
 
-The release run's figures come from commit `8fd18a0`, at which the ECO
-layout was built and signed off, and the table names the run of each.
+The figures come from the release run at commit `57758dc`; later commits
+change records and documents only. The table names the run of each.
 
 ## Release 1.0
 
@@ -77,47 +75,54 @@ the own checks and the hand-off then read `build/bsa_top`.
 
 ## Targets
 
-Release 1.1, on the ECO layout (`def-state-2`) with the slice of release
-1.0. The top's figures come from the sign-off run `top-def-state-release-1`
-and the project's checks on its netlists and parasitics.
+Release 1.1, on the ECO layout (`def-state-3`, equal to `def-state-2`)
+with the slice of release 1.0, from the release run at `57758dc`. The
+top's figures come from the sign-off run at release
+`top-def-state-release-2` and the project's checks on its netlists and
+parasitics (`check-own-def-state-2`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, `top-def-state-release-1` |
-| pulses lost in the workload | 0 | 0 | bench `workload`, `top-def-state-release-1` |
-| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-release-7` |
-| top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-def-state-release-1` |
+| frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, `top-def-state-release-2` |
+| pulses lost in the workload | 0 | 0 | bench `workload`, `top-def-state-release-2` |
+| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-release-8` |
+| top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-def-state-release-2` |
 | utilization after global placement | 52% | slice 52.5%, top 52.5% (released placement, which the ECO keeps) | `make check-utilization` |
-| slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-release-7` |
-| slice sign-off | SIGNOFF PASS | release PASS, 30 checks | `slice-release-7` |
-| top setup, hold (worst mode and corner) | 0 | +0.045 ns (func slow), +0.039 ns (fast); flat +0.045 ns (func slow), +0.054 ns (fast) | `top-def-state-release-1`; `make check-flat-timing` |
-| top sign-off | SIGNOFF PASS | PASS, 31 checks (recording run); release run FAIL, 29 passed, failed lvs and levels (no slice run yet) and record (no row) | `top-def-state-record-1`; `top-def-state-release-1` |
-| power at the workload | | slice 31.0 mW; top 154.8 mW with the slices | `slice-release-7`, `top-def-state-record-1` |
-| frozen design and ECO goals | ports, pins, pin order, outline, clock tree, placement kept; at most 180 cells added, none removed, resized or moved, 850 nets rerouted | all kept; 180 added, 0 removed, resized or moved, 807 nets rerouted | `top-def-state-release-1` |
+| slice setup, hold (worst mode and corner) | 0 | +0.165 ns, +0.054 ns | `slice-release-8` |
+| slice sign-off | SIGNOFF PASS | release PASS, 30 checks | `slice-release-8` |
+| top setup, hold (worst mode and corner) | 0 | +0.045 ns (func slow), +0.039 ns (fast); flat +0.045 ns (func slow), +0.054 ns (fast) | `top-def-state-release-2`; `make check-flat-timing` |
+| top sign-off | SIGNOFF PASS | release PASS, 32 checks | `top-def-state-release-2` |
+| power at the workload | | slice 31.0 mW; top 154.8 mW with the slices | `slice-release-8`, `top-def-state-release-2` |
+| frozen design and ECO goals | ports, pins, pin order, outline, clock tree, placement kept; at most 180 cells added, none removed, resized or moved, 850 nets rerouted | all kept; 180 added, 0 removed, resized or moved, 807 nets rerouted | `top-def-state-release-2` |
 | core-clock insertion, flat | at most 5.1 ns | 3.692 ns slow, 1.609 ns fast | `make check-clock-report` |
 | core-clock skew, flat | at most 0.6 ns | 0.497 ns slow, 0.255 ns fast | `make check-clock-report` |
 | hold buffers | under 10% of cell area | slice 2.44%, top 0.77% | `make check-hold-buffers` |
 | TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains; reset on the patched RTL and the ECO netlist) | `make check-own` |
 | slice budgets in the assembled design | pass | pass, least margin 0.052 ns | `make check-slice-budgets` |
-| static IR drop | 1.5% per level | slice 0.11%; top 0.25% | `slice-release-7`, `top-def-state-release-1` |
-| DRC, LVS, routing, antenna, electrical | clean | clean at both levels (at the top's release run LVS could not judge inside the slice, for want of the slice's run) | `slice-release-7`, `top-def-state-record-1` |
-| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs) | `slice-release-7`, `top-def-state-release-1` |
-| mutants | 26 of 30, 14 of 20 | top 27 of 30, 16 of 20 | `top-def-state-release-1` |
+| static IR drop | 1.5% per level | slice 0.11%; top 0.40% | `slice-release-8`, `top-def-state-release-2` |
+| DRC, LVS, routing, antenna, electrical | clean | clean at both levels | `slice-release-8`, `top-def-state-release-2` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs) | `slice-release-8`, `top-def-state-release-2` |
+| mutants | 26 of 30, 14 of 20 | top 27 of 30, 16 of 20 | `top-def-state-release-2` |
 
-The own checks ran in the release clone on the export of
-`top-def-state-release-1`; `build/checks/inputs.txt` names the runs and
+The own checks ran inside the release run on the export of
+`top-def-state-release-2`; `build/checks/inputs.txt` names the runs and
 files that they read, with checksums. Excerpts in `runs/excerpts/`:
 `def_state_checks.txt` (flat timing, the flat clock report and the other
-own checks on the ECO layout), `bsa_top_def_state_signoff.txt`,
-`bsa_top_def_state_antenna_probe.txt`, and release 1.0's files.
+own checks on the ECO layout), `bsa_top_def_state_signoff.txt` (the
+verdict of `top-def-state-release-2` by check),
+`bsa_top_def_state_worst_paths.txt`, `bsa_top_def_state_clock.txt`,
+`bsa_top_def_state_antenna_probe.txt`, `bsa_top_def_state_density.txt`,
+and release 1.0's files.
 
 ## Closed and open
 
-Closed: the definition state read-back in RTL, model, bench and layout,
-with its function checks in CI; the ECO's equivalence with the patched
-copy and the patched RTL; the frozen design; setup and hold at each level
-and flat on the ECO layout; the own checks on the ECO layout; the
-hand-off of release 1.1 (`make handoff`, 25 files, manifest in
+Closed: release 1.1's sign-off, SIGNOFF PASS at release on the slice
+and on the ECO configuration from one `make signoff` in a clean clone;
+the definition state read-back in RTL, model, bench and layout, with its
+function checks in CI; the ECO's equivalence with the patched copy and
+the patched RTL; the frozen design; setup and hold at each level and
+flat on the ECO layout; the own checks on the ECO layout; the hand-off
+of release 1.1 (`make handoff`, 25 files, manifest in
 `runs/excerpts/handoff_manifest_def_state.csv`). The slice's hand-off
 files equal release 1.0's, the SPEF files apart, whose only record is a
 checksum over their dated header, and the top's LEF has release 1.0's
@@ -125,11 +130,6 @@ pins.
 
 Open:
 
-- the ECO configuration's sign-off at release: `top-def-state-release-1`
-  failed on the run order and the missing record row, as above. Both
-  causes are mended (`59736e1`, and the row from `top-def-state-record-1`),
-  and one run at release remains (about 70 minutes; nothing of the ECO
-  is redone).
 - as at release 1.0, each in `signoff/pending` with its figure and cause,
   neither a check of the sign-off command nor a target of the
   requirements: the read-back of the top's hand-off Liberty on
@@ -138,10 +138,15 @@ Open:
   over 220 (worst 242.2, inside slice 0 by its pin edge), which the ECO's
   GDS shows unchanged (`runs/excerpts/bsa_top_def_state_antenna_probe.txt`,
   `runs/antenna_trial.rst`).
+- the release run takes 6 h 3 min on this machine at the pinned thread
+  counts (`runs/release_1.1.rst`), so it fits in an eight-hour session
+  only when it is started first.
 
 Every metal layer is under the kit's density minimums, since the block is
-delivered unfilled for chip-level fill (`runs/excerpts/bsa_top_density.txt`,
-on release 1.0's GDS; not run on the ECO's).
+delivered unfilled for chip-level fill: on the ECO's GDS Metal2 reads
+21.75% and Metal5 10.32% against 35%, with the same rule markers as on
+release 1.0's GDS (`make density-probe`, run `density-def-state-1`,
+`runs/excerpts/bsa_top_def_state_density.txt`).
 
 ## Rebuilding and hand-off
 
