@@ -62,7 +62,11 @@ manifests of release 1.0 (``excerpts/handoff_manifest.csv``) and of
 record of them that the repository keeps. These are equal: the slice's
 GDS, final netlist, LEF and its three Liberty views, the top's final
 netlist, and the ECO's GDS and final netlist, so
-``def-state-3`` is ``def-state-2`` byte for byte. The SPEF files carry the
+``def-state-3`` is ``def-state-2`` byte for byte. The base top's GDS is
+not among the outputs of ``make signoff`` at release 1.1, since no check
+reads it; ``make final`` in the same clone afterwards streamed it from
+the release run's final database (13 s, nothing else redone), and it
+equals release 1.0's checksum too. The SPEF files carry the
 time of their writing in a ``*DATE`` line, so they differ from the
 manifests' checksums and could not be compared. The ECO writes only into
 ``build/bsa_top_def_state``, and the [frozen] check reads release 1.0's
@@ -128,7 +132,20 @@ passes with the same figures as in the first clone:
    func slow, shift slow, func fast, shift fast slice budgets: PASS (least margin 0.052 ns)
 
 ``build/checks/inputs.txt`` names the runs and files that the checks
-read, with checksums (``excerpts/def_state_checks.txt``).
+read, with checksums (``excerpts/def_state_checks.txt``). After the
+make command, ``make check-own-bad`` and ``make check-slice-budgets-bad``
+ran in the same clone on the same inputs, and each bad input was
+rejected (four-state reset without the resets, flat timing, flat
+parasitics, clock report, hold buffers, TopMetal2, utilization, scan
+shift, and a slice's clock pin outside its budget).
+
+``make handoff`` and ``make handoff-readback`` then ran in the same
+clone (``handoff-def-state-2``). Every file of the hand-off equals the
+checksum in ``excerpts/handoff_manifest_def_state.csv`` but the six SPEF
+files, whose header carries the time of their writing. The read-back
+prints the same lines as in the first clone, off on ``core_rst_n`` alone
+(-1.904 ns slow, -0.385 ns fast; ``signoff/pending``), so the make
+command ends with an error, as it does by design while that row is open.
 
 The release run took 6 h 3 min, of which the top's ECO stage of release
 1.0 (92 min), its route (69 min) and the routing check of the ECO

@@ -612,7 +612,7 @@ the stage that measures them has run.
      - Definition state ECO, Release 1.1
    * - release-1.1-run
      - both
-     - make -j2 signoff SIGNOFF_ARGS=--release on a clean clone of 57758dc with an empty build folder and the lock beside it (6 h 3 min): release 1.0's stages at both levels (slice GDS, netlist, LEF and Liberty and top netlist equal release 1.0's manifest checksums), the ECO, the sign-off command at release on the slice and then on the ECO configuration, make check-own and the slice budgets
+     - make -j2 signoff SIGNOFF_ARGS=--release on a clean clone of 57758dc with an empty build folder and the lock beside it (6 h 3 min): release 1.0's stages at both levels (slice GDS, netlist, LEF and Liberty and top netlist equal release 1.0's manifest checksums), the ECO, the sign-off command at release on the slice and then on the ECO configuration, make check-own and the slice budgets; make final afterwards streamed the base top's GDS (13 s), equal to release 1.0's checksum
      - --
      - --
      - --
@@ -652,7 +652,7 @@ the stage that measures them has run.
      - Release 1.1
    * - check-own-def-state-2
      - both
-     - make check-own, make slice-budgets and make check-slice-budgets inside release-1.1-run on def-state-3 and the export of top-def-state-release-2 (10 minutes): all pass with the figures of check-own-def-state-1; flat setup +0.045 ns (func slow), hold +0.054 ns (fast), insertion 3.692 / 1.609 ns, skew 0.497 / 0.255 ns, hold buffers 2.44% / 0.77%, 17,078 flops on 12 chains, least slice budget margin 0.052 ns
+     - make check-own, make slice-budgets and make check-slice-budgets inside release-1.1-run on def-state-3 and the export of top-def-state-release-2 (10 minutes): all pass with the figures of check-own-def-state-1; flat setup +0.045 ns (func slow), hold +0.054 ns (fast), insertion 3.692 / 1.609 ns, skew 0.497 / 0.255 ns, hold buffers 2.44% / 0.77%, 17,078 flops on 12 chains, least slice budget margin 0.052 ns; then make check-own-bad and make check-slice-budgets-bad in the same clone: every bad input rejected
      - +0.045
      - 0
      - +0.054 (fast)
@@ -663,6 +663,16 @@ the stage that measures them has run.
    * - density-def-state-1
      - bsa_top
      - make density-probe DENSITY_GDS=build/bsa_top_def_state/final.gds in the release clone on def-state-3's GDS (2 threads, 10 min): every metal layer under the kit's minimums (Metal2 21.75%, Metal5 10.32%, TopMetal1 9.88%), the same rule markers as release 1.0 (runs/excerpts/bsa_top_def_state_density.txt)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.1
+   * - handoff-def-state-2
+     - both
+     - make handoff and make handoff-readback in the release clone after release-1.1-run, on def-state-3 and the export of top-def-state-release-2: every file of the manifest equals handoff-def-state-1's checksum but the six SPEF files (dated header); read-back 1 of 21 port checks off at each corner, core_rst_n -1.904 ns slow and -0.385 ns fast, as at release 1.0 (pending)
      - --
      - --
      - --
