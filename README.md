@@ -56,8 +56,10 @@ ECO configuration (`top-def-state-release-1`) failed on the order of the
 two runs and a missing record row; both are mended, and the record keeps
 that run.
 
-The figures come from the release run at commit `57758dc`; later commits
-change records and documents only. The table names the run of each.
+Release 1.1 is commit `57758dc`, the commit of the release run; no tag
+marks it in the repository. The figures come from that run, and later
+commits change records and documents only. The table names the run of
+each.
 
 ## Release 1.0
 
