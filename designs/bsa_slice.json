@@ -37,6 +37,7 @@
       "rtl/bsa_drain_sequencer.v",
       "rtl/bsa_drain_fifo.v",
       "rtl/bsa_merger.v",
+      "rtl/bsa_revision.v",
       "rtl/bsa_registers.v",
       "rtl/bsa_bridge_core.v",
       "rtl/bsa_ahb_port.v",

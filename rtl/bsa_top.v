@@ -71,6 +71,7 @@ module bsa_top (
     wire         deliver;
     wire [255:0] counts;
     wire [31:0]  halves;
+    wire [7:0]   metal_revision;
     wire         pulse_delivered;
     wire         pulse_dropped;
     wire         beat_dropped;
@@ -451,7 +452,14 @@ module bsa_top (
         .beat_dropped(beat_dropped),
         .group_drained(group_drained),
         .groups_dropped(groups_dropped),
-        .averages_abandoned(averages_abandoned)
+        .averages_abandoned(averages_abandoned),
+        .counts(counts),
+        .halves(halves),
+        .metal_revision(metal_revision)
+    );
+
+    bsa_revision u_revision (
+        .revision(metal_revision)
     );
 
 endmodule
