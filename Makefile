@@ -12,17 +12,7 @@ export TMPDIR := /tmp
 
 LEVELS := bsa_slice bsa_top
 
-# the release whose top the sign-off, the own checks and the hand-off read:
-# 1.1 is the definition state ECO's layout, 1.0 the released top
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
-FLAT_TOP ?= bsa_top_def_state
-TOP_DATABASE ?= build/bsa_top_def_state/final.odb
-TOP_DESIGN ?= bsa_top_def_state
-TM2_GDS ?= build/bsa_top_def_state/final.gds
-endif
-FLAT_TOP ?= bsa_top
-TOP_BUILD := $(if $(filter bsa_top_def_state,$(FLAT_TOP)),build/bsa_top_def_state,build/bsa_top)
+TOP_BUILD := build/bsa_top
 TIME := /usr/bin/time -f "%e s, %M kB"
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -105,7 +95,7 @@ build/$(1)/pdn.odb: build/$(1)/pdn.hash build/$(1)/scan.odb
 	$$(call openroad,$(1),flow/$(1)/pdn.tcl,pdn)
 
 build/$(1)/place.hash: build/$(1)/pdn.hash FORCE
-	$$(call stamp,$$@,build/$(1)/pdn.hash flow/setup.tcl flow/place.tcl)
+	$$(call stamp,$$@,build/$(1)/pdn.hash flow/setup.tcl flow/place.tcl flow/spares.tcl)
 
 build/$(1)/place.odb: build/$(1)/place.hash build/$(1)/pdn.odb
 	$$(call openroad,$(1),flow/place.tcl,place)
@@ -316,9 +306,12 @@ signoff-bsa_slice: bsa_slice-final
 signoff-bsa_top: final signoff-bsa_slice
 	signoff run signoff/bsa_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff: signoff-bsa_slice $(if $(filter 1.1,$(RELEASE)),signoff-bsa_top_def_state,signoff-bsa_top)
+signoff: signoff-bsa_slice signoff-bsa_top
 	$(MAKE) check-own
-	$(if $(filter 1.1,$(RELEASE)),$(MAKE) slice-budgets && $(MAKE) check-slice-budgets)
+	$(MAKE) slice-budgets
+	$(MAKE) check-slice-budgets
+	$(MAKE) handoff
+	$(MAKE) slice-cover
 
 # continuous integration: function at both levels, the slice placed, the
 # constraints held to their limits, and the floorplan and reset checks
@@ -328,18 +321,18 @@ ci:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/bsa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_top
 	signoff run signoff/bsa_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_slice
-	$(MAKE) def-state-src
-	signoff run signoff/bsa_top_def_state.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bsa_top_def_state
 	$(MAKE) bsa_slice-place bsa_top-synth
 	signoff run signoff/bsa_slice.toml --early build/bsa_slice/place.odb
 	signoff run signoff/bsa_top.toml --early build/bsa_top/synth.v
 	LEVEL=bsa_slice openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUT)/check_floorplan.log 2>&1 \
 		|| (grep -E "FAIL|miss" $(CI_OUT)/check_floorplan.log; exit 1)
 	$(MAKE) check-floorplan-bad
+	LEVEL=bsa_slice ODB=build/bsa_slice/place.odb openroad -no_init -exit scripts/check_spares.tcl > $(CI_OUT)/check_spares.log 2>&1 \
+		|| (grep -E "^spares" $(CI_OUT)/check_spares.log; exit 1)
 	$(MAKE) check-reset-x check-reset-x-bad
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 include mk/checks.mk
 include mk/handoff_budgets.mk
 include mk/notes.mk
-include mk/def_state.mk
+include mk/spares.mk

@@ -30,6 +30,13 @@ puts $report [format "cell area %.0f um2, core %.0f um2, macros %.0f um2, utiliz
     $cell_area $core_area $macro_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 close $report
 
+# spares after the utilization figure, so that it counts the logic alone
+source flow/spares.tcl
+set report [open $out/reports/place_utilization.txt a]
+puts $report $spare_line
+close $report
+estimate_parasitics -placement
+
 # electrical repair, legal rows, then setup repair with ideal clocks; the
 # repair buffers crowd the channel mouths beside the top's pins, so the
 # legalizer may move a cell further than its default reach

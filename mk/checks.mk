@@ -15,7 +15,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 	check-scan-shift check-utilization check-reset-x check-reset-x-bad check-reset-x-netlist
 
 check-own: check-inputs check-flat-timing check-clock-report check-hold-buffers check-tm2-spacing check-scan-shift \
-	check-utilization check-reset-x check-reset-x-netlist
+	check-utilization check-reset-x check-reset-x-netlist check-spares
 
 # what the checks read, with each file's hash, so that a report names its run
 check-inputs:
@@ -110,7 +110,7 @@ check-reset-x-netlist: $(CHECKS)/models/sg13g2_stdcell.v
 	@$(call icarus,$(CHECKS)/reset_x/netlist,bsa_reset_x_tb,$(SIM_MODELS) $(CHECKS)/reset_x/bsa_top.v $(CHECKS)/reset_x/bsa_slice.v tests/reset_x/bsa_reset_x_tb.v)
 
 # every check once on a bad input, which it must reject
-check-own-bad: $(CHECKS)/models/sg13g2_stdcell.v check-reset-x-bad
+check-own-bad: $(CHECKS)/models/sg13g2_stdcell.v check-reset-x-bad check-spares-bad
 	@mkdir -p $(CHECKS)/bad
 	! $(flat_inputs) CORNER=slow MODE=func CASE=tests/cases/flat_timing_bad.tcl REPORT=$(CHECKS)/bad/flat_timing.txt \
 		sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/bad/flat_timing.log 2>&1

@@ -7,7 +7,7 @@ BUDGET_FAST_SPEF ?= build/bsa_slice/final_fast.spef
 
 .PHONY: slice-budgets check-slice-budgets check-slice-budgets-bad
 
-handoff: slice-budgets
+handoff: slice-budgets spare-maps
 
 # port and clock budgets of the routed slice; the slice is built first only
 # when the inputs are the build's own

@@ -24,6 +24,7 @@ def expected():
             rows.append((f"{level}_{corner}.lib", level, corner,
                          f"LEVEL={level} CORNER={corner} openroad -no_init -exit flow/views.tcl"))
         rows.append((f"{level}.v", level, "all", final))
+        rows.append((f"{level}_spares.csv", level, "all", f"LEVEL={level} openroad -no_init -exit scripts/spare_map.tcl"))
         for corner in CORNERS:
             rows.append((f"{level}_{corner}.spef", level, corner, final))
         for mode in MODES:

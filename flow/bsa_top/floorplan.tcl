@@ -103,6 +103,13 @@ set_io_pin_constraint -region "right:[expr {$south + $slice_height}]-$north" -pi
 set_io_pin_constraint -region "bottom:$centre_left-$centre_right" -pin_names [get_ports {h* test_mode scan_*}]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
+# the revision unit's tie cells and nets stay as synthesized, since a
+# metal-only change sets the revision by moving a bit's wire to the other
+# cell; tie repair would replace every one and delete the unloaded ones
+set revision_cells [get_cells u_revision.*]
+set_dont_touch $revision_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_cells]]
+
 # tie cells next to their loads
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 2 [get_lib_pins */sg13g2_tiehi/L_HI]
@@ -113,7 +120,7 @@ share_tie_cells
 # placement then puts it among them
 set registers {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [$inst isDoNotTouch]} {
         continue
     }
     set output [$inst findITerm L_HI]
