@@ -53,6 +53,14 @@ if {$level eq "bsa_top"} {
 detailed_placement -max_displacement {2000 400}
 repair_timing -setup
 detailed_placement -max_displacement {2000 400}
+
+# spares and the revision unit stay where they were legalized, since later
+# legalization would push them off their tiles and apart
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match u_revision.* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,9 +1,9 @@
 # spare cells for metal-only changes. Each region of a level's logic is cut
 # into the fewest equal tiles whose half width plus half height is at most
-# 135 um, and a group is centred on each tile, so that every point of the
-# tile is within 150 um of each of its cells, whose centres stand up to
-# about 15 um off the tile's centre.
-set spare_reach 135.0
+# 130 um, and a group is centred on each tile. Its cells' centres stand up
+# to about 15 um off the tile's centre once legalized, so every point of
+# the tile is within 150 um of each of them.
+set spare_reach 130.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]

@@ -3,8 +3,8 @@ set level $::env(LEVEL)
 # planned spares of each level: core groups, core groups without a flop
 # (the top's west channel), fabric flops
 set plan {
-    bsa_slice {groups 28 without_flop 0 fabric 0}
-    bsa_top   {groups 75 without_flop 6 fabric 4}
+    bsa_slice {groups 32 without_flop 0 fabric 0}
+    bsa_top   {groups 81 without_flop 6 fabric 4}
 }
 set reach 150.0
 set metal_revision 0x01
