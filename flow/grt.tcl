@@ -63,8 +63,10 @@ global_connect
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
+# the slice's spares leave one Metal5 edge at the mouth of a bank strip a
+# track over after 50 rounds of rerouting, and 100 clear it
 routing_resources
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # timing with global routes, then repair with their parasitics; the legalizer
 # moves cells, so their nets are routed again
