@@ -20,7 +20,7 @@ if {$level eq "bsa_top" && [info exists ::env(PHASE)] && $::env(PHASE) eq "extra
 # global routes for the parasitics of nets that the repair changes, and the
 # extracted parasitics of the routed design for all others
 routing_resources
-global_route -congestion_iterations 50
+global_route -congestion_iterations 100
 if {$level eq "bsa_top"} {
     foreach corner $corners {
         read_spef -corner $corner $out/route_$corner.spef
@@ -137,7 +137,7 @@ if {$level eq "bsa_slice"} {
         }
     }
     global_route -end_incremental -allow_congestion
-    global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
+    global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco_congestion.rpt
 } else {
     # the top keeps every wire that the repair left alone, since a full
     # detailed route takes over an hour there

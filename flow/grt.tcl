@@ -64,7 +64,8 @@ detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 # the slice's spares leave one Metal5 edge at the mouth of a bank strip a
-# track over after 50 rounds of rerouting, and 100 clear it
+# track over after 50 rounds of rerouting, here and in the later stages'
+# full global routes, and 100 clear it
 routing_resources
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
 

@@ -136,7 +136,7 @@ if {[llength $drivers] == 0 && [llength $holds] == 0} {
 
 # the global routes of the present placement, to follow the changes
 routing_resources
-global_route -congestion_iterations 50
+global_route -congestion_iterations 100
 global_route -start_incremental
 set before [net_pins]
 
