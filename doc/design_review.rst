@@ -240,6 +240,21 @@ specification*, section *RTL freeze*, asks for.
        run; ``signoff run --only lock,design,bench,coverage,mutants`` on
        the top after the change (pass); top-final-2 and top-signoff-3
        (setup +0.057 ns at the slow corner)
+   * - C2
+     - Release 2.0 is the next base-layer revision, at which release
+       1.1's ``DEF_STATE``, made as an ECO with patches applied to a
+       copy, is folded into the sources. The metal revision byte of
+       ``ID`` must come from cells that a metal-only change can rewire,
+       which a constant in the read value is not.
+     - minor
+     - ``bsa_registers`` and ``bsa_top`` take release 1.1's patch (the
+       ``DEF_STATE`` select and decode). A new unit ``bsa_revision``
+       (``u_revision``) of sixteen kept tie cells gives the metal
+       revision byte, and ``ID`` reads 4253_4201.
+     - the function checks of both levels in CI on the new sources; the
+       ``registers`` run's check of the three ``ID`` fields; ``make
+       check-spares`` (the revision unit's cells and the value that they
+       read)
 
 Release 1.1: definition state read-back
 ---------------------------------------
@@ -339,3 +354,116 @@ made.
      - the ECO configuration's lock check at release
        (``top-def-state-release-1`` and ``top-def-state-release-2``) and
        the slice's (``slice-release-8``), in the release run's clone
+
+
+Release 2.0: base-layer revision with spare cells
+-------------------------------------------------
+
+The plan for release 2.0 (*Huia-BSA floorplan, clocking and power*,
+section *Spare cells*, and *Huia-BSA integration notes*, section
+*Release 2.0*) was read against the requirements and the released
+design's documents, flow scripts and sign-off configurations.
+Equivalence and structure need no entry for spares, the utilization
+check reads the figure taken before the spares exist, the floorplan
+check's chain trace follows added scan flops, and the release run fits a
+working session at release 1.0's times. Eight faults were found. The
+runs and checks that cover them had not been made when this table was
+written, so the last column names them without a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The slice's abstract follows its own shapes, so the top routes over
+       each slice on free Metal2 to Metal5 tracks (``smp_data`` among
+       them). A later slice change routed in the slice's own session can
+       take such a track under one of the four placements. The slice's
+       DRC and LVS pass, and the short shows only in the top's GDS.
+     - serious
+     - A slice change is routed with the top's wires over all four
+       placements, mapped into slice coordinates, as obstructions, and
+       is judged by the top's DRC on the flat GDS as well as by the
+       slice's. Release 2.0 reports the top's cover of each slice layer.
+     - ``make slice-cover`` in the release 2.0 release run, whose
+       per-layer table goes into the release 2.0 record; the top's flat
+       DRC of any later slice change
+   * - S2
+     - The floorplan's ``repair_tie_fanout`` replaces every tie cell with
+       new ones beside its loads and deletes the original, and the
+       unloaded cell of each revision bit is deleted there or by the scan
+       stage's sweep of dead logic. The final netlist then holds none of
+       the cells that a metal change of the revision byte needs.
+     - serious
+     - The sixteen revision cells and their nets are dont_touch before
+       the tie repair, the merge of reset ties skips dont_touch cells,
+       and the cells are counted with the spares after every stage.
+     - ``make check-spares`` on each stage database from placement to
+       the final one and on the final netlists; ``make check-spares-bad``
+       must fail on its bad input
+   * - S3
+     - Every top register hangs on the hub near (1,312, 875) um. A spare
+       flop near (18, 80) um in the west channel is about 2,090 um of
+       trunk away and lands about 0.2 ns late after its one-register
+       leaf, against 0.10 ns of skew margin (flat 0.498 ns of 0.6 ns).
+     - serious
+     - Spare flops only in the band and the centre channels. The west
+       channel's groups have none.
+     - ``make check-clock-report`` in the release 2.0 recording run, with
+       the spare flops among the sinks; ``make check-spares``, which
+       fails on a spare flop in the west channel
+   * - S4
+     - The top is synthesized flat and ``opt`` merges flops with equal
+       inputs, so a copy of ``pick_valid`` (D is ``can_pick``), made if
+       the new placement misses setup on its path to ``higher[31]``,
+       disappears and the five-buffer tree returns.
+     - serious
+     - The copies carry a keep attribute or sit in a kept module, and
+       the synthesized netlist is checked to hold both.
+     - the report of the worst setup path in the release 2.0 recording
+       run; if the register is copied, the register count in the
+       synthesized netlist
+   * - S5
+     - The record check at release holds the main figures within 2% of
+       ``runs/signoff.csv``, whose ``bsa_slice`` and ``bsa_top`` rows are
+       release 1.0's. The spares alone add about 1.5% to 2% of cell area,
+       a new placement moves wire length by more than release 1.1's 2.2%,
+       and a release run cannot record.
+     - serious
+     - The release 2.0 recording run (``--record`` on both levels) is
+       committed before the release run.
+     - the record check at both levels in the release 2.0 release run
+   * - S6
+     - From the kit's areas a group of 14 cells is about 183 um2, and a
+       150 um grid over the band and channels takes about 64 groups, not
+       50.
+     - minor
+     - Count and area derived again, tile by tile: 15 cells and
+       197.8 um2 a group with the delay cell, 32 groups in the slice and
+       81 and the fabric group at the top (2.71% and 2.61% of cell area
+       at the end of global placement).
+     - ``make check-spares``, whose count and area go into the release
+       2.0 record
+   * - S7
+     - Every spare flop was a ``core_clk`` sink, so a fix among the AHB
+       port's 114 ``hclk`` flops (chain 11) would need a core flop and a
+       crossing that the crossing check has no entry for.
+     - minor
+     - Four ``hclk`` spare flops beside the register port's AHB side, on
+       chain 11.
+     - ``make check-scan-shift`` through chain 11 with the spares in;
+       ``make check-spares`` (flops on their tree and chain); the spare
+       map
+   * - S8
+     - A metal-only change cannot add the hold cells that the flow uses
+       (``sg13g2_dlygate4sd1_1``), and a ``buf_4`` or a pair of inverters
+       gives little delay at the fast corner, where hold binds.
+     - minor
+     - One delay cell in each group.
+     - the spare map's mix per group; ``make check-spares``, which checks
+       the mix

@@ -230,6 +230,168 @@ Pins on the west and east edges use Metal3 and Metal5, those on the north
 and south edges Metal2 and Metal4, one track apart at the least.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the
+metal layers alone. The cells stand in groups, and a core group holds
+the cells that small changes of logic, timing and state need:
+
+.. table:: Core spare group, sizes from the kit's LEF (rows of 3.78 um)
+
+   ==========================  =====  ==========  ==========
+   cell                        count  width (um)  area (um2)
+   ==========================  =====  ==========  ==========
+   ``sg13g2_nand2_1``          2      1.92        14.52
+   ``sg13g2_nor2_1``           2      1.92        14.52
+   ``sg13g2_inv_1``            2      1.44        10.89
+   ``sg13g2_a21oi_1``          1      2.40        9.07
+   ``sg13g2_o21ai_1``          1      2.40        9.07
+   ``sg13g2_mux2_1``           1      4.80        18.14
+   ``sg13g2_xor2_1``           1      3.84        14.52
+   ``sg13g2_buf_4``            1      3.84        14.52
+   ``sg13g2_dlygate4sd1_1``    1      3.84        14.52
+   ``sg13g2_sdfrbpq_1``        1      16.80       63.50
+   ``sg13g2_tielo``            1      1.92        7.26
+   ``sg13g2_tiehi``            1      1.92        7.26
+   group                       15     52.32       197.77
+   ==========================  =====  ==========  ==========
+
+A metal-only change cannot add the hold cells that the flow inserts
+(``sg13g2_dlygate4sd3_1``), and a ``buf_4`` or a pair of inverters gives
+little delay at the fast corner, where hold binds, so each group has a
+delay gate. The flop is the design's scan flop with reset.
+
+Pitch and count
+~~~~~~~~~~~~~~~
+
+Every logic cell must have a spare of each kind within 150 um, Manhattan
+and centre to centre, which is about 30 ps of Metal2 or Metal3 wire. Each
+region of a level's logic is cut into the fewest equal tiles whose half
+width plus half height is at most 130 um, and a group is centred on each
+tile. The farthest point of a tile from its centre is a corner, half a
+width and half a height away. Once legalized, the cells of a group stand
+up to about 15 um from the tile's centre, and the remaining few microns
+cover the cells that later stages add at a region's edge. The tiling
+gives a grid of 94 to 176 um pitch, about 150 um on average.
+
+.. table:: Spare regions and groups
+
+   =====  ==================================  ===============  =======  =============  ==================
+   level  region                              size (um)        tiles    tile (um)      half width + half
+                                                                                       height (um)
+   =====  ==================================  ===============  =======  =============  ==================
+   slice  east of the memory column           561.9 x 646.4    6 x 4    93.7 x 161.6   127.6
+   slice  bank strip, each of two             702.9 x 45.5     4 x 1    175.7 x 45.5   110.6
+   top    band                                2,615.5 x 434.7  23 x 3   113.7 x 144.9  129.3
+   top    centre channel, north and south     39.8 x 653.9     1 x 3    39.8 x 218.0   128.9
+   top    west channel, north and south       26.9 x 653.9     1 x 3    26.9 x 218.0   122.4
+   =====  ==================================  ===============  =======  =============  ==================
+
+Each group's flop is centred on the tile's centre in the row nearest to
+it, and the other cells fill the rows below and above, half their width
+in each. Detailed placement then legalizes them with the logic, after
+which spares and the revision unit are FIRM, so that the legalization of
+later stages cannot push them off their tiles. The spare check
+(``make check-spares``) measures every logic cell against the nearest
+spare of each kind on every stage database from placement to the final
+one, and fails beyond 150 um.
+
+.. table:: Spare count and area
+
+   ========================  =========================  ===========================================
+   figure                    ``bsa_slice``              ``bsa_top``
+   ========================  =========================  ===========================================
+   core groups               32 (24 + 2 x 4)            81 (69 + 2 x 3 + 2 x 3), 6 without a flop
+   fabric group              none                       4 ``hclk`` flops and a tie pair
+   cells                     480                        1,215
+   area                      6,329 um2                  15,907 um2
+   share of cell area        2.71%                      2.61%
+   ========================  =========================  ===========================================
+
+A group without its flop is 14 cells and 134.27 um2, and the fabric group
+6 cells and 268.53 um2, so the top's area is 75 x 197.77 + 6 x 134.27 +
+268.53 um2. The share is that of the cell area once the spares are in,
+at the end of global placement. A first estimate from one 150 um grid
+over each level gave about 20 groups in the slice and 60 at the top.
+Tiling each region on its own gives the narrow bank strips and channels
+groups of their own, and the 150 um bound, which must hold at every
+region corner, takes the count to 32 and 81.
+
+The spares are added right after global placement and after the
+utilization report, so the 52% figure of section *Sizing* counts the
+logic alone, and ``reports/place_utilization.txt`` of the placement step
+gives the spares' share beside it.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input of a group is tied to the group's tie-low cell, and every
+gate output is left open. The gates, both tie cells and their two nets
+are dont_touch, so that no repair or sweep removes them. The flop is not
+dont_touch, because the tree builder stops at a dont_touch flop. Its D is
+tied low and its ``RESET_B`` high, its clock comes from its domain's
+clock port without a gate, and the tree builder takes it as an ordinary
+sink, so the skew and insertion targets include it. Each spare flop is
+spliced into a scan chain of its own level and domain at the hop between
+two chain flops that it lengthens least, among the 200 chain flops
+nearest to it. No chain changes its ends, and the new shift wires stay
+short: a flop spliced after its nearest chain flop instead got hops of up
+to 355 um at the top, which repair answered by upsizing the spare flop.
+
+.. table:: Spare names
+
+   ======================================  ================================================
+   name                                    object
+   ======================================  ================================================
+   ``spare_NN_<kind>``                     a cell of core group NN: ``nand2_0``,
+                                           ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
+                                           ``inv_1``, ``a21oi``, ``o21ai``, ``mux2``,
+                                           ``xor2``, ``buf``, ``delay``, ``flop``,
+                                           ``tielo``, ``tiehi``
+   ``spare_NN_low``, ``spare_NN_high``     the group's tie nets
+   ``spare_NN_flop_q``                     the flop's output, the chain's next scan input
+   ``spare_fabric_flop_0`` to ``_3``       the four fabric flops
+   ``spare_fabric_tielo``, ``_tiehi``      the fabric group's tie pair
+   ======================================  ================================================
+
+The slice's groups are in the slice's own netlist, so all four placements
+carry them alike. The 75 core spare flops of the top join chains 8 to 10,
+and the four fabric flops chain 11.
+
+West channel and fabric flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the top is clocked from the hub at the die centre, near
+(1,312, 875) um. A flop in the west channel would stand about 2 mm of
+trunk from the hub and land about 0.2 ns late against the top's
+registers, while the flat skew leaves about 0.10 ns of margin (0.498 ns
+of 0.6 ns in release 1.0). The groups of the west channel therefore have
+no flop, and the spare check does not judge the flop's distance there.
+
+Every core spare flop is a ``core_clk`` sink, and a fix among the 114
+``hclk`` flops of the register port's AHB side could not use one without
+a new crossing. Four ``hclk`` spare flops with a tie pair of their own
+therefore stand at the mean place of chain 11's flops and join chain 11.
+
+Revision unit
+~~~~~~~~~~~~~
+
+The revision unit's sixteen tie cells (``u_revision.u_high_0`` to
+``u_high_7``, ``sg13g2_tiehi``, and ``u_revision.u_low_0`` to ``u_low_7``,
+``sg13g2_tielo``, 116.12 um2 in all) are instantiated in the RTL and are
+not spares. The floorplan sets them and their nets dont_touch before
+``repair_tie_fanout``, which would otherwise replace every tie cell with
+new ones beside its loads and delete the eight that drive nothing, and
+the merge of the registers' reset ties skips dont_touch cells. Global
+placement sees no net on an unloaded cell, so the spare stage moves each
+one beside the loaded cell of its bit, and a change of the revision then
+moves a wire of a few microns. The spare check counts the sixteen on
+every stage database and on the final netlist, and requires exactly one
+cell of each pair to be loaded, which together read the metal revision
+0x01.
+
+
 Routing layers
 --------------
 
@@ -491,6 +653,9 @@ declares.
    8 to 10  top                   core_clk    2,410, 2,410 and 2,408
    11       top                   hclk        114
    =======  ====================  ==========  ===============================
+
+The table gives release 1.1's chains. From release 2.0 the spare flops
+lengthen them (section *Spare cells*).
 
 No chain ends on the first stage of a synchronizer. The ``func``
 constraints hold ``scan_en`` and ``test_mode`` at 0 by case analysis. The

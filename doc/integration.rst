@@ -7,6 +7,100 @@ block's southwest corner, next to the link PHY and CDR, and joins its
 supply straps from the chip's ring.
 
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base-layer revision. Both levels are rebuilt
+from the sources, which now hold release 1.1's ``DEF_STATE``, and ``ID``
+reads ``4253_4201`` (*Huia-BSA interface*, section *Register port*).
+Every other register, response and wait state is as in release 1.1. The
+outline, die and core boxes, pins and pin order, macro and slice places,
+channels, clock architecture, power grid, constraints, port budgets and
+routing layers of both levels are those of release 1.0. The layout adds
+spare cells at both levels and the revision unit at the top (*Huia-BSA
+floorplan, clocking and power*, section *Spare cells*), so every view of
+both levels and the slice budgets are written again. Until the release
+2.0 runs are recorded, the figures in the other sections of these notes
+are those of releases 1.0 and 1.1.
+
+Release 1.1's ECO, its patches and its sign-off configuration have left
+the repository, all but the configuration's limits file in ``signoff/``,
+which the lock check holds. Releases 1.0 and 1.1 are rebuilt from release 1.1's
+commit ``57758dc``: in a clean clone of it, ``make -j2 signoff
+SIGNOFF_ARGS=--release`` rebuilds and signs off release 1.1, and the same
+command with ``RELEASE=1.0`` release 1.0.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later fix on release 2.0 is made in the metal layers alone, as an ECO
+on release 2.0's final database, and its sign-off configuration keeps the
+base layers against that database in the sign-off command's [frozen]
+table. The spare gates, the tie cells and their nets, and the revision
+cells are dont_touch in the database, so the ECO script lifts dont_touch
+on each cell and net that it rewires. The change draws on these cells:
+
+.. table:: Cells for a metal-only change
+
+   ==================  ==============================  ==================================================
+   use                 cells                           change
+   ==================  ==============================  ==================================================
+   revision            ``u_revision.u_high_0`` to      Each bit of the metal revision is wired to one of
+                       ``_7``, ``u_revision.u_low_0``  its two tie cells. The change moves the wire of
+                       to ``_7``                       every bit that changes to the other cell of its
+                                                       pair. Release 2.0 reads 0x01, and 0x02 moves bit 0
+                                                       from ``u_high_0`` to ``u_low_0`` and bit 1 from
+                                                       ``u_low_1`` to ``u_high_1``.
+   logic               nand2, nor2, inverter, a21oi,   The inputs move from the group's tie-low net to
+                       o21ai, mux2, xor2, ``buf_4``    the logic, and the open output is wired to its
+                                                       load.
+   hold                ``sg13g2_dlygate4sd1_1``        The delay cell goes in front of the capturing
+                                                       flop's D, in place of the flow's hold cells,
+                                                       which a metal-only change cannot add.
+   state               ``sg13g2_sdfrbpq_1``            D moves from the tie-low net to the logic, and
+                                                       ``RESET_B`` from the tie-high net to the domain's
+                                                       reset where the function needs one.
+   ==================  ==============================  ==================================================
+
+A spare flop is already a sink of its clock's tree, ungated, and its Q
+already drives the next scan input of its chain, so a used flop keeps its
+clock, its place in the chain and its coverage by production test. The
+core spare flops are on ``core_clk``. The west channel's groups have
+none, so a fix there takes a flop from the band or a centre channel. A
+fix in the fabric domain uses the four ``hclk`` spare flops beside the
+register port's AHB side, on chain 11, and needs no new crossing. Every
+metal-only release moves the revision wires to its own metal revision,
+so that software can tell it from release 2.0.
+
+Slice changes
+~~~~~~~~~~~~~
+
+The slice's spares are in the slice's own netlist, so a change inside the
+slice changes all four placements alike. The slice has no revision unit,
+and a slice change moves the top's revision wires as well. The slice's
+abstract follows its own shapes, and the top routes over each slice on
+the Metal2 to Metal5 tracks that the slice leaves free, the sample bus
+among them. A slice change routed in the slice's own session can take
+such a track under one of the four placements, and its short appears
+only in the top's GDS, while the slice's own DRC and LVS pass. A slice
+change is therefore routed with the top's wires over all four
+placements, mapped into slice coordinates, as obstructions, and is
+judged by the top's DRC on the flat GDS as well as by the slice's own
+checks (entry S1 of *Design review*, section *Release 2.0: base-layer
+revision with spare cells*). Its views and budgets are then written
+again and the top's flat checks read them.
+
+Release 2.0 reserves no tracks for such a change. ``make slice-cover``
+reports, for each slice layer, the share of the slice's area that the
+top's wires cover over the four placements.
+
+Spare map
+~~~~~~~~~
+
+The hand-off manifest carries a spare map for each level, with the
+instance, cell, place and orientation of every spare cell.
+
+
 Release 1.1
 -----------
 
@@ -46,6 +140,8 @@ Liberty                           timing models at the slow, typical and fast
 Verilog netlist                   final netlists of both levels
 SPEF                              extracted parasitics of both levels
 SDC                               ``constraints/``, by mode (``func``, ``shift``)
+spare map                         instance, cell, place and orientation of every
+                                  spare cell of each level, in the manifest
 ================================  =============================================
 
 The slice views are built from the routed slice and used by the top.

@@ -272,7 +272,7 @@ cycles that AHB-Lite defines: ``hreadyout`` low with ``hresp`` high, then
 =======  ======================  ===  ======  ===============================================
 offset   name                    acc  reset   content
 =======  ======================  ===  ======  ===============================================
-0x000    ``ID``                  RO   const   ``4253_4102`` (release 1.0: ``4253_4101``)
+0x000    ``ID``                  RO   const   ``4253_4201``: name and revisions (fields below)
 0x004    ``CONFIG``              RO   const   bits 7:0 CHANNELS, 15:8 SLICES, 23:16 DEFS
 0x008    ``CTRL``                WO   0       bit 0 ``swap``, bit 1 ``clear``; reads 0
 0x00C    ``STATUS``              RO   0       bit 0 ``active_set``, bit 1 ``set_valid``,
@@ -291,24 +291,37 @@ offset   name                    acc  reset   content
 0x044    ``AVERAGES_ABANDONED``  RO   0       counter
 0x050    ``TIMESTAMP_LO``        RO   0       timestamp of the last good frame, bits 31:0
 0x054    ``TIMESTAMP_HI``        RO   0       bits 63:32
-0x080    ``DEF_STATE``           RO   0       from release 1.1: definition d at 0x080 + 4d,
-                                              bits 7:0 c(d), bit 8 h(d)
+0x080    ``DEF_STATE``           RO   0       definition d at 0x080 + 4d: bits 7:0 c(d),
+                                              bit 8 h(d)
 0x400    ``DEF_SHADOW``          RW   none    shadow set: definition d, word w at 0x400 + 16d + 4w
 0x600    ``DEF_ACTIVE``          RO   none    active set: definition d, word w at 0x600 + 16d + 4w
 =======  ======================  ===  ======  ===============================================
 
 Word w of a definition holds its bits 32w + 31 to 32w.
 
-``DEF_STATE`` (from release 1.1; release 1.0 answers ERROR at 0x080 to
-0x0FC) shows how far each average has got, so that software can tell
-which averages a swap would abandon. Word d (d = 0 to ``DEFS`` - 1, at
-0x080 + 4d) holds the pulse count c(d) in bits 7:0 and the half bit
+.. table:: ``ID`` fields
+
+   =====  ==============  ======  ====================================================
+   bits   field           value   meaning
+   =====  ==============  ======  ====================================================
+   31:16  name            4253    "BS"
+   15:8   base revision   42      0x41 for releases 1.0 and 1.1, 0x42 from release 2.0
+   7:0    metal revision  01      revision of the metal layers on that base
+   =====  ==============  ======  ====================================================
+
+Software tells the releases apart by ``ID``. Release 1.0 reads
+``4253_4101``, release 1.1 ``4253_4102`` and release 2.0 ``4253_4201``.
+A later change made in the metal layers alone keeps the base revision
+and reads a new metal revision.
+
+``DEF_STATE`` shows how far each average has got, so that software can
+tell which averages a swap would abandon. Word d (d = 0 to ``DEFS`` - 1,
+at 0x080 + 4d) holds the pulse count c(d) in bits 7:0 and the half bit
 h(d) in bit 8 (section *Pulses and the sample window*); bits 31:9 read 0.
 The value is the one held in the core domain in the cycle in which the
 access is taken there. Both fields are 0 after a core reset. A write to
-``DEF_STATE`` ends with ERROR and changes nothing. ``ID`` tells the
-revisions apart: ``4253_4101`` for release 1.0, ``4253_4102`` from
-release 1.1.
+``DEF_STATE`` ends with ERROR and changes nothing. Release 1.0 has no
+``DEF_STATE`` and ends every access at 0x080 to 0x0FC with ERROR.
 
 Counters are 32 bits wide, wrap, and are cleared by writing 1 to
 ``CTRL.clear``. An event reaches its counter one to four ``core_clk``
@@ -515,13 +528,13 @@ order is free and both outcomes are correct.
    a good frame between reads of               The two halves come from different timestamps. Software
    ``TIMESTAMP_LO`` and ``TIMESTAMP_HI``       reads the high word before and after the low word and
                                                repeats when the two differ.
-   a ``DEF_STATE`` read and the delivery of a  From release 1.1. The read returns c(d) and h(d) as they
-   pulse, a close or a swap                    were before the update or as they are after it, both
-                                               fields from the same cycle. The order is free.
-   reads of ``DEF_STATE`` just before a        From release 1.1. A swap clears every count and keeps
-   swap request                                every half. With no pulse delivered in between, the swap
-                                               adds to ``AVERAGES_ABANDONED`` the number of words that
-                                               read a count other than 0.
+   a ``DEF_STATE`` read and the delivery of a  The read returns c(d) and h(d) as they were before the
+   pulse, a close or a swap                    update or as they are after it, both fields from the same
+                                               cycle. The order is free.
+   reads of ``DEF_STATE`` just before a        A swap clears every count and keeps every half. With no
+   swap request                                pulse delivered in between, the swap adds to
+                                               ``AVERAGES_ABANDONED`` the number of words that read a
+                                               count other than 0.
    ==========================================  ==========================================================
 
 .. table:: Register port, resets and clocks

@@ -216,8 +216,8 @@ gated by its decode.
    ==============  =====================  ==================================================
    byte offset     decode                 read value
    ==============  =====================  ==================================================
-   0x000           ``is_id``              ``IDENTITY``, 4253_4102 from release 1.1
-                                          (release 1.0: 4253_4101)
+   0x000           ``is_id``              ``IDENTITY_BASE`` (4253_42) and ``metal_revision``
+                                          from ``u_revision``
    0x004           ``is_config``          ``CONFIGURATION``
    0x008           ``is_ctrl``            0
    0x00C           ``is_status``          ``swap_pending``, ``set_valid``, ``active_set``
@@ -226,8 +226,8 @@ gated by its decode.
    0x020 to 0x044  ``is_counter``         ``counter_read``, a 10:1 select of the counters
    0x050           ``is_timestamp_low``   timestamp bits 31:0
    0x054           ``is_timestamp_high``  timestamp bits 63:32
-   0x080 to 0x0FC  ``is_def_state``       from release 1.1: ``def_state_read``, h(d) and c(d)
-                                          of d = ``reg_addr[6:2]``
+   0x080 to 0x0FC  ``is_def_state``       ``def_state_read``, h(d) and c(d) of
+                                          d = ``reg_addr[6:2]``
    0x400 to 0x5FC  ``is_shadow``          definition word from the matcher
    0x600 to 0x7FC  ``is_active``          definition word from the matcher
    ==============  =====================  ==================================================
@@ -237,30 +237,33 @@ of its cycle, up to 32 for the dropped groups and abandoned averages, and
 a clear wins over the events of its cycle.
 
 
-Definition state read-back (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Definition state read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.1 the decode maps ``DEF_STATE`` at word offsets 0x020 to
-0x03F for reads only, so a write is refused as at any other read-only
-register. The counts and halves are the distributor's ``count_q`` and
-``half_q``, which already leave it as ``counts`` and ``halves`` for the
-matcher and the drain sequencer. Both buses also enter ``bsa_registers``,
-where a 32:1 select of 9 bits addressed by ``reg_addr[6:2]`` forms
-``def_state_read``. It joins the read-value OR under ``is_def_state`` and
-is captured in ``read_data_q`` at the end of the cycle that takes the
-access, as a counter is, so c(d) and h(d) always come from the same
-cycle. No register, port, clock gate, scan cell or memory is added, and
-the clock tree and scan chains stay as released.
+The decode maps ``DEF_STATE`` at word offsets 0x020 to 0x03F for reads
+only, so a write is refused as at any other read-only register. The
+counts and halves are the distributor's ``count_q`` and ``half_q``, which
+leave it as ``counts`` and ``halves`` for the matcher and the drain
+sequencer. Both buses also enter ``bsa_registers``, where a 32:1 select of
+9 bits addressed by ``reg_addr[6:2]`` forms ``def_state_read``. It joins
+the read-value OR under ``is_def_state`` and is captured in
+``read_data_q`` at the end of the cycle that takes the access, as a
+counter is, so c(d) and h(d) always come from the same cycle. The
+read-back has no register, clock gate or memory of its own.
 
 The read path has two legs. The select address leaves the request
 register of ``bsa_bridge_core`` and fans out to about 280 select inputs,
 and the 9 selected bits return to the register unit through the
 read-value OR. The count bits reach the select from the distributor. The
-select is placed between the count registers and the register unit,
-both at the band's centre, so that 9 data bits and 5 address bits travel
-rather than 288 count and half bits, and each leg is held to about
-0.5 mm of the centre. The address is loaded one cycle before the access
-is taken, but the path is timed in one cycle and has no exception.
+budget below takes the select between the count registers and the
+register unit, both at the band's centre, with each leg within about
+0.5 mm of the centre, so that 9 data bits and 5 address bits travel
+rather than 288 count and half bits. Release 1.1 made the read-back as an
+ECO, which placed the select there. From release 2.0 the select is
+synthesized and placed with the rest of the top, no constraint holds it
+at the centre, and the top's setup check holds the path as it holds any
+other. The address is loaded one cycle before the access is taken, but
+the path is timed in one cycle and has no exception.
 
 .. table:: ``DEF_STATE`` read path at the slow corner
 
@@ -283,9 +286,29 @@ is taken, but the path is timed in one cycle and has no exception.
 
 The path therefore needs about 5.0 ns. With the select 2.4 mm from
 either end, the two legs would add about 2.1 ns and leave only about
-0.35 ns, which is why the select is placed at the centre. Every count
-and half net gains the select as a load, so its paths to the matcher and
-the drain sequencer must keep their slack.
+0.35 ns, so the select must stand near the centre. Every count and half
+net carries the select as a load beside the matcher and the drain
+sequencer.
+
+
+Revision unit
+-------------
+
+``bsa_revision`` (instance ``u_revision`` in ``bsa_top``) gives the
+register unit the metal revision byte of ``ID`` as eight signals,
+``metal_revision``. It contains sixteen tie cells, an ``sg13g2_tiehi``
+(``u_high_0`` to ``u_high_7``) and an ``sg13g2_tielo`` (``u_low_0`` to
+``u_low_7``) for each bit, and each bit is wired to the cell of its value.
+Release 2.0 reads 0x01, from ``u_high_0`` and ``u_low_1`` to ``u_low_7``.
+The cells carry a keep attribute, so that synthesis neither folds the
+byte into constants in the read value nor removes the eight unloaded
+cells. A change made in the metal layers alone then sets a new revision
+by moving the wire of each changed bit to the other cell of its pair.
+
+Tie repair in the floorplan would replace every tie cell with new ones
+beside its loads and delete the unloaded ones, so the sixteen cells and
+their nets are set dont_touch before it, and the merge of the registers'
+reset ties leaves dont_touch cells alone. The slice has no revision unit.
 
 
 Memories
@@ -317,7 +340,10 @@ cross a level: chains 0 to 7 in the slices (two each, passed between top
 and slice ports), 8 to 10 through the top's core flops and 11 through the
 fabric flops. No chain ends on a synchronizer's first stage. Clock gates
 are ``sg13g2_slgcp_1`` behind ``bsa_clock_gate``, whose test enable is
-``scan_en``. ``test_mode`` bypasses the reset synchronizers.
+``scan_en``. ``test_mode`` bypasses the reset synchronizers. Each spare
+flop (section *Physical structure*) is spliced into a chain of its own
+level and domain, between two chain flops, so that no chain changes its
+ends.
 
 
 Physical structure
@@ -339,6 +365,16 @@ buffers of their own, so every register of the top passes the same
 number of stages. The supply grid is TopMetal2 straps across the die, fed
 at both ends from the chip's ring, over TopMetal1 straps and the Metal1
 rails, with Metal5 straps over the memories.
+
+Both levels carry spare cells for changes made in the metal layers
+alone. A group of 15 cells (gates, a delay cell, a scan flop and a tie
+pair) stands on each tile of the logic's regions, so that every logic
+cell has a spare of each kind within 150 um. The slice has 32
+groups and the top 81, the six in the top's west channel without a flop,
+and four ``hclk`` spare flops stand beside the register port. The spares
+are added after global placement, so the utilization figure counts the
+logic alone. *Huia-BSA floorplan, clocking and power*, section *Spare
+cells*, derives their pitch and count.
 
 
 RTL freeze
@@ -371,8 +407,26 @@ grows from 73 to 74 bits; the header's fields and timing are unchanged.
 The change and its reason are entry C1 of *Design review*, section
 *Changes after RTL freeze*.
 
-Release 1.1 leaves ``rtl/`` as frozen, so that release 1.0 still builds
-from it. Its change to ``bsa_registers`` and ``bsa_top`` (section
-*Register unit*) is a patch in ``eco/rtl/`` that the build applies to a
-copy.
+Release 1.1 left ``rtl/`` as frozen, so that release 1.0 still built
+from it, and made its change to ``bsa_registers`` and ``bsa_top`` as a
+patch that the build applied to a copy.
+
+Release 2.0 changes ``rtl/`` under the rule above, for two reasons.
+First, release 2.0 is the next base-layer revision, at which a function
+first made as an ECO is folded into the sources. ``bsa_registers`` and
+``bsa_top`` therefore hold release 1.1's ``DEF_STATE`` read-back (section
+*Definition state read-back*), and the patches, the copy and its
+sign-off configuration leave the build. Second, the metal revision byte
+of ``ID`` comes from the revision unit (section *Revision unit*) instead
+of a constant, so that a change made in the metal layers alone can set
+it. ``ID`` reads 4253_4201. The change is entry C2 of *Design review*,
+section *Changes after RTL freeze*. Nothing else in ``rtl/`` changes, and
+the outline stays as frozen.
+
+Release 1.0 closed the top's setup by +0.068 ns on the drain sequencer's
+path from ``pick_valid`` to ``higher[31]``, 2.5 ns of it in a five-buffer
+fanout tree. If the release 2.0 layout misses there, the next RTL change
+is a copy of ``pick_valid`` kept apart by a keep attribute, with the
+path report as its reason (entry S4 of *Design review*, section *Release
+2.0: base-layer revision with spare cells*).
 

@@ -371,6 +371,10 @@ access in the runs is placed where the two agree.
 Release 1.1
 -----------
 
+This section records release 1.1 as built at its commit ``57758dc``. The
+patches, the copy and its configuration named here have since left the
+repository, and release 2.0 holds their changes in the sources.
+
 Release 1.1 adds ``DEF_STATE`` and changes ``ID`` to ``4253_4102``
 (*Huia-BSA interface*, section *Register port*). The released model and
 bench stay as they are. Their release 1.1 versions are the patches
@@ -541,6 +545,30 @@ file replaced. None of these inputs is kept.
 The release 1.1 runs have not been simulated on netlists, because the
 copy's synthesized and ECO netlists were not built for these checks. The
 runs were made at ``CHANNELS`` = 8 only, as for release 1.0.
+
+
+Release 2.0
+-----------
+
+The model and the bench of release 2.0 are release 1.1's, now in the
+sources (``model/bsa_model.sv``, ``tb/bsa_top_tb.sv``), with the new
+``ID``. Every release 1.1 case stays in the run that held it, and the
+twelve runs of the design descriptions and the four collision runs keep
+their names. Besides comparing ``ID`` with the model's ``4253_4201``, the
+``registers`` run checks its three fields (*Huia-BSA interface*, section
+*Register port*) on their own, after reset and again after the writes to
+read-only registers. Each field fails with a message of its own, so
+that a wrong byte from the revision unit is told from a wrong base
+revision.
+
+The function checks of ``bsa_slice`` and ``bsa_top`` (lock, design,
+bench, coverage and mutants) run in CI on the new sources, and the ECO
+configuration's function check has left CI. At sign-off the runs are
+also made on the synthesized and final netlists of both levels.
+
+The figures of release 2.0 (cycles per run, coverage, mutants and the
+netlist runs) will be added after the release 2.0 runs. None has been
+taken yet.
 
 
 Other simulations

@@ -22,7 +22,7 @@ with open(source) as text:
     definition = text.read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
 groups = {}
-for name, x, y in re.findall(r"^\s*- (spare_[a-z0-9]+)_\S+ \S+.*?\+ PLACED \( (-?\d+) (-?\d+) \)", definition, re.M):
+for name, x, y in re.findall(r"^\s*- (spare_[a-z0-9]+)_\S+ \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", definition, re.M):
     groups.setdefault(name, []).append((int(x), int(y)))
 if groups:
     scale = units * layout.dbu
