@@ -102,17 +102,17 @@ stands.
 
 .. table:: Stage times of the trial (3 threads) and of the fourth build (8 threads)
 
-   ===========  ==========  ============
-   stage        trial       fourth build
-   ===========  ==========  ============
-   global route 70 s        38 s
-   route        1,283 s     392 s
-   ECO          1,037 s     603 s
-   patch        185 s       145 s
-   final        16 s        13 s
-   top stream   10 s        9 s
-   probe        679 s       --
-   ===========  ==========  ============
+   ============  ==========  ============
+   stage         trial       fourth build
+   ============  ==========  ============
+   global route  70 s        38 s
+   route         1,283 s     392 s
+   ECO           1,037 s     603 s
+   patch         185 s       145 s
+   final         16 s        13 s
+   top stream    10 s        9 s
+   probe         679 s       --
+   ============  ==========  ============
 
 Not run or not checked: the sign-off command at either level, flat timing,
 the kit's DRC and LVS on the new slice, and a rebuild of the top. The
