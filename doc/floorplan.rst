@@ -267,56 +267,64 @@ Pitch and count
 
 Every logic cell must have a spare of each kind within 150 um, Manhattan
 and centre to centre, which is about 30 ps of Metal2 or Metal3 wire. Each
-region of a level's logic is cut into the fewest equal tiles whose half
-width plus half height is at most 130 um, and a group is centred on each
-tile. The farthest point of a tile from its centre is a corner, half a
-width and half a height away. Once legalized, the cells of a group stand
-up to about 15 um from the tile's centre, and the remaining few microns
-cover the cells that later stages add at a region's edge. The tiling
-gives a grid of 94 to 176 um pitch, about 150 um on average.
+region of a level's logic, less the macros inside it with the rows'
+clearance around them, is cut into parts that no macro covers, and each
+part into the fewest equal tiles whose half width plus half height is at
+most 130 um. A group is set around each tile's centre. The farthest
+point of a tile from its centre is a corner, half a width and half a
+height away, and the cells of a group stand up to about 15 um from the
+centre, which leaves a few microns for the cells that later stages add
+at a part's edge. The tiling gives a grid of 94 to 176 um pitch in the
+large parts.
 
 .. table:: Spare regions and groups
 
-   =====  ==================================  ===============  =======  =============  ==================
-   level  region                              size (um)        tiles    tile (um)      half width + half
-                                                                                       height (um)
-   =====  ==================================  ===============  =======  =============  ==================
-   slice  east of the memory column           561.9 x 646.4    6 x 4    93.7 x 161.6   127.6
-   slice  bank strip, each of two             702.9 x 45.5     4 x 1    175.7 x 45.5   110.6
-   top    band                                2,615.5 x 434.7  23 x 3   113.7 x 144.9  129.3
-   top    centre channel, north and south     39.8 x 653.9     1 x 3    39.8 x 218.0   128.9
-   top    west channel, north and south       26.9 x 653.9     1 x 3    26.9 x 218.0   122.4
-   =====  ==================================  ===============  =======  =============  ==================
+   =====  ==========================================  ===============  =======  ==================
+   level  part                                        size (um)        tiles    half width + half
+                                                                                height (um)
+   =====  ==========================================  ===============  =======  ==================
+   slice  east of the memory column                   561.9 x 646.4    6 x 4    127.6
+   slice  bank strip, each of two                     702.9 x 37.9     4 x 1    106.8
+   top    band, west of the matcher memories          98.8 x 434.7     1 x 3    121.8
+   top    band, between the matcher memories          794.1 x 275.4    7 x 2    125.6
+   top    band, beside each memory at a band edge     794.1 x 7.6      4 x 1    103.1
+   top    band, east of the matcher memories          1,722.6 x 434.7  15 x 3   129.9
+   top    centre channel, north and south             39.8 x 653.9     1 x 3    128.9
+   top    west channel, north and south               26.9 x 653.9     1 x 3    122.4
+   =====  ==========================================  ===============  =======  ==================
 
-Each group's flop is centred on the tile's centre in the row nearest to
-it, and the other cells fill the rows below and above, half their width
-in each. Detailed placement then legalizes them with the logic, after
-which spares and the revision unit are FIRM, so that the legalization of
-later stages cannot push them off their tiles. The spare check
-(``make check-spares``) measures every logic cell against the nearest
-spare of each kind on every stage database from placement to the final
-one, and fails beyond 150 um.
+The stage itself sets each group's cells on free sites of the rows
+around the tile's centre, the flop first, apart from each other but over
+the logic, and makes them FIRM. Detailed placement then moves the logic
+out of their way. Left to the legalizer with the logic, a group in the
+crowded north centre channel, whose rows the sample bus's port cells
+fill, was pushed 100 um along it, and a tile centre that fell on a
+matcher memory was snapped to a row on the memory's far side, out of
+reach of the two-row strip between the memory and the band's edge. The
+spare check (``make check-spares``) measures every logic cell against
+the nearest spare of each kind on every stage database from placement
+to the final one, and fails beyond 150 um.
 
 .. table:: Spare count and area
 
    ========================  =========================  ===========================================
    figure                    ``bsa_slice``              ``bsa_top``
    ========================  =========================  ===========================================
-   core groups               32 (24 + 2 x 4)            81 (69 + 2 x 3 + 2 x 3), 6 without a flop
+   core groups               32 (24 + 2 x 4)            82 (70 in the band, 2 x 3 + 2 x 3 in the
+                                                        channels), 6 without a flop
    fabric group              none                       4 ``hclk`` flops and a tie pair
-   cells                     480                        1,215
-   area                      6,329 um2                  15,907 um2
-   share of cell area        2.71%                      2.61%
+   cells                     480                        1,230
+   area                      6,329 um2                  16,105 um2
    ========================  =========================  ===========================================
 
 A group without its flop is 14 cells and 134.27 um2, and the fabric group
-6 cells and 268.53 um2, so the top's area is 75 x 197.77 + 6 x 134.27 +
-268.53 um2. The share is that of the cell area once the spares are in,
-at the end of global placement. A first estimate from one 150 um grid
-over each level gave about 20 groups in the slice and 60 at the top.
-Tiling each region on its own gives the narrow bank strips and channels
-groups of their own, and the 150 um bound, which must hold at every
-region corner, takes the count to 32 and 81.
+6 cells and 268.53 um2, so the top's area is 76 x 197.77 + 6 x 134.27 +
+268.53 um2. A first estimate from one 150 um grid over each level gave
+about 20 groups in the slice and 60 at the top. Tiling each part on its
+own gives the narrow bank strips, channels and memory strips groups of
+their own, and the 150 um bound, which must hold at every part's corner,
+takes the count to 32 and 82. The share of cell area is given with the
+utilization of each placement.
 
 The spares are added right after global placement and after the
 utilization report, so the 52% figure of section *Sizing* counts the
@@ -333,11 +341,12 @@ dont_touch, because the tree builder stops at a dont_touch flop. Its D is
 tied low and its ``RESET_B`` high, its clock comes from its domain's
 clock port without a gate, and the tree builder takes it as an ordinary
 sink, so the skew and insertion targets include it. Each spare flop is
-spliced into a scan chain of its own level and domain at the hop between
-two chain flops that it lengthens least, among the 200 chain flops
-nearest to it. No chain changes its ends, and the new shift wires stay
-short: a flop spliced after its nearest chain flop instead got hops of up
-to 355 um at the top, which repair answered by upsizing the spare flop.
+spliced into a scan chain of its own level and domain just ahead of the
+nearest chain flop that follows another flop. No chain changes its ends,
+and the spare flop drives a short shift wire. Spliced after its nearest
+chain flop instead, or at the hop that it lengthened least, a spare flop
+took over a hop of up to 460 um at the top, which repair answered by
+upsizing it.
 
 .. table:: Spare names
 
@@ -356,7 +365,7 @@ to 355 um at the top, which repair answered by upsizing the spare flop.
    ======================================  ================================================
 
 The slice's groups are in the slice's own netlist, so all four placements
-carry them alike. The 75 core spare flops of the top join chains 8 to 10,
+carry them alike. The 76 core spare flops of the top join chains 8 to 10,
 and the four fabric flops chain 11.
 
 West channel and fabric flops

@@ -120,6 +120,11 @@ foreach {line driver} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-
     }
 }
 
+# the edits above leave some nets' global routes short of their new pins,
+# on which timing repair stops (RSZ-0074), so the changed nets are routed
+# again first
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement -max_displacement {2000 400}

@@ -54,8 +54,8 @@ detailed_placement -max_displacement {2000 400}
 repair_timing -setup
 detailed_placement -max_displacement {2000 400}
 
-# spares and the revision unit stay where they were legalized, since later
-# legalization would push them off their tiles and apart
+# the revision unit stays where it was legalized, since later legalization
+# would push its pairs apart; the spares are FIRM from their own stage
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] || [string match u_revision.* [$inst getName]]} {
         $inst setPlacementStatus FIRM

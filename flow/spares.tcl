@@ -1,8 +1,9 @@
-# spare cells for metal-only changes. Each region of a level's logic is cut
-# into the fewest equal tiles whose half width plus half height is at most
-# 130 um, and a group is centred on each tile. Its cells' centres stand up
-# to about 15 um off the tile's centre once legalized, so every point of
-# the tile is within 150 um of each of them.
+# spare cells for metal-only changes. Each region of a level's logic, less
+# its macros, is cut into the fewest equal tiles whose half width plus half
+# height is at most 130 um, and a group is set on free sites around each
+# tile's centre before the logic is legalized around it. Its cells' centres
+# stand up to about 15 um off the tile's centre, so every point of the tile
+# is within 150 um of each of them.
 set spare_reach 130.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -71,9 +72,58 @@ if {$level eq "bsa_top"} {
     }
 }
 
+# the parts of a region that no macro inside it covers, with the rows'
+# clearance around each macro: the band's matcher memories leave a middle
+# part and a strip of two rows along each band edge
+set clearance_x [expr {10 * [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]}]
+set clearance_y [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+proc free_parts {box} {
+    global block clearance_x clearance_y
+    lassign $box x0 y0 x1 y1
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [box_microns $inst] mx0 my0 mx1 my1
+        if {$mx1 > $x0 && $mx0 < $x1 && $my1 > $y0 && $my0 < $y1} {
+            lappend macro_boxes [list [expr {$mx0 - $clearance_x}] [expr {$my0 - $clearance_y}] \
+                [expr {$mx1 + $clearance_x}] [expr {$my1 + $clearance_y}]]
+        }
+    }
+    set cuts [list $x0 $x1]
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        lappend cuts [expr {max($mx0, $x0)}] [expr {min($mx1, $x1)}]
+    }
+    set cuts [lsort -real -unique $cuts]
+    set parts {}
+    foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+        set bottom $y0
+        foreach macro [lsort -real -index 1 $macro_boxes] {
+            lassign $macro mx0 my0 mx1 my1
+            if {$mx0 >= $right || $mx1 <= $left || $my1 <= $bottom || $my0 >= $y1} {
+                continue
+            }
+            if {$my0 > $bottom} {
+                lappend parts [list $left $bottom $right $my0]
+            }
+            set bottom $my1
+        }
+        if {$bottom < $y1} {
+            lappend parts [list $left $bottom $right $y1]
+        }
+    }
+    return [lsearch -all -inline -not -exact [lmap part $parts {
+        lassign $part px0 py0 px1 py1
+        expr {$px1 - $px0 >= 10.0 && $py1 - $py0 >= $::clearance_y ? $part : ""}
+    }] {}]
+}
+
 # tile centres of each region
 set points {}
-foreach {region box flops} $regions {
+foreach {region whole flops} $regions {
+  foreach box [free_parts $whole] {
     lassign $box x0 y0 x1 y1
     set width [expr {$x1 - $x0}]
     set height [expr {$y1 - $y0}]
@@ -95,27 +145,8 @@ foreach {region box flops} $regions {
                 [expr {$y0 + ($row + 0.5) * $height / $rows}] $flops]
         }
     }
-    puts [format "spares: %s %.1f x %.1f um, %d x %d groups" $region $width $height $columns $rows]
-}
-
-# the nearest place on a row, in dbu, and the room there for a cluster:
-# the west channel's rows are narrower than a cluster elsewhere
-set row_boxes [lmap row [$block getRows] {$row getBBox}]
-set cluster_limit [ord::microns_to_dbu 20.0]
-proc nearest_row_place {x y width} {
-    set best ""
-    foreach box $::row_boxes {
-        if {[$box dx] < $width / 2} {
-            continue
-        }
-        set room [expr {min($width, [$box dx])}]
-        set place_x [expr {min(max($x, [$box xMin]), [$box xMax] - $room)}]
-        set distance [expr {abs($place_x - $x) + abs([$box yMin] - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $place_x [$box yMin] $room]
-        }
-    }
-    return [lrange $best 1 3]
+    puts [format "spares: %s at (%.1f, %.1f), %.1f x %.1f um, %d x %d groups" $region $x0 $y0 $width $height $columns $rows]
+  }
 }
 
 # a cell of the group, placed later with the rest of its group
@@ -127,60 +158,79 @@ proc spare_cell {master name} {
     return $inst
 }
 
-# a group around its centre (dbu): the flop on the centre's row, centred on
-# it, and the other cells in two rows of equal width below and above
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc arrange_group {insts x y} {
-    global core row_height
-    set flops {}
-    set others {}
-    foreach inst $insts {
-        if {[string match *_flop* [$inst getName]]} {
-            lappend flops $inst
-        } else {
-            lappend others $inst
+# spares on free sites of the rows, apart from each other but over the
+# logic, and FIRM, so that detailed placement moves the logic out of their
+# way: legalized with the logic, groups in the crowded centre channels were
+# pushed up to 100 um along them
+set rows [lmap row [$block getRows] {list [$row getBBox] [$row getOrient] [[$row getSite] getWidth]}]
+set taken {}
+proc free_x {index target width} {
+    global rows taken
+    lassign [lindex $rows $index] box orient site
+    set low [$box xMin]
+    set high [expr {[$box xMax] - $width}]
+    if {$high < $low} {
+        return ""
+    }
+    set spans [lsort -integer -index 0 [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]]
+    set candidates [list $target]
+    foreach span $spans {
+        lappend candidates [lindex $span 1] [expr {[lindex $span 0] - $width}]
+    }
+    set best ""
+    foreach x $candidates {
+        set x [expr {min(max($x, $low), $high)}]
+        set x [expr {$low + (($x - $low) / $site) * $site}]
+        if {$x < $low} {
+            incr x $site
         }
-    }
-    set width 0
-    foreach inst $flops {
-        incr width [[$inst getMaster] getWidth]
-    }
-    set place_x [expr {$x - $width / 2}]
-    foreach inst $flops {
-        $inst setLocation $place_x $y
-        $inst setPlacementStatus PLACED
-        incr place_x [[$inst getMaster] getWidth]
-    }
-    set rows [list [expr {$y - $row_height}] [expr {$y + $row_height}]]
-    if {[lindex $rows 0] < [$core yMin]} {
-        set rows [list [expr {$y + $row_height}] [expr {$y + 2 * $row_height}]]
-    } elseif {[lindex $rows 1] + $row_height > [$core yMax]} {
-        set rows [list [expr {$y - 2 * $row_height}] [expr {$y - $row_height}]]
-    }
-    set total 0
-    foreach inst $others {
-        incr total [[$inst getMaster] getWidth]
-    }
-    set half [expr {($total + 1) / 2}]
-    set row 0
-    set used 0
-    set line {}
-    foreach inst [concat $others [list ""]] {
-        if {$inst eq "" || ($row == 0 && $used + [[$inst getMaster] getWidth] > $half)} {
-            set place_x [expr {$x - $used / 2}]
-            foreach cell $line {
-                $cell setLocation $place_x [lindex $rows $row]
-                $cell setPlacementStatus PLACED
-                incr place_x [[$cell getMaster] getWidth]
+        set clear 1
+        foreach span $spans {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set clear 0
+                break
             }
-            set row 1
-            set used 0
-            set line {}
         }
-        if {$inst ne ""} {
-            lappend line $inst
-            incr used [[$inst getMaster] getWidth]
+        if {$clear && $x <= $high && ($best eq "" || abs($x - $target) < abs($best - $target))} {
+            set best $x
         }
+    }
+    return $best
+}
+proc place_spare {inst x y} {
+    global rows taken
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        set row_y [[lindex $rows $index 0] yMin]
+        if {$best ne "" && abs($row_y - $y) >= [lindex $best 0]} {
+            continue
+        }
+        set place_x [free_x $index [expr {$x - $width / 2}] $width]
+        if {$place_x eq ""} {
+            continue
+        }
+        set cost [expr {abs($place_x + $width / 2 - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $index $place_x $row_y]
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no free site for [$inst getName]"
+    }
+    lassign $best cost index place_x row_y
+    $inst setOrient [lindex $rows $index 1]
+    $inst setLocation $place_x $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $index [list $place_x [expr {$place_x + $width}]]
+}
+
+# a group around its centre (dbu), the flops first, the widest cells
+proc arrange_group {insts x y} {
+    set flops [lsearch -all -inline -glob [lmap inst $insts {expr {[string match *_flop* [$inst getName]] ? $inst : ""}}] ?*]
+    set others [lsearch -all -inline -glob [lmap inst $insts {expr {[string match *_flop* [$inst getName]] ? "" : $inst}}] ?*]
+    foreach inst [concat $flops $others] {
+        place_spare $inst $x $y
     }
 }
 
@@ -219,47 +269,34 @@ foreach inst [$block getInsts] {
     dict lappend chain_flops $domain [list $inst $x $y]
 }
 
-# a spare flop joins the chain at the hop between two chain flops of its
-# domain that it lengthens least, so that no chain changes its ends and the
-# new shift wires stay short; the nearest 200 flops are tried
+# a spare flop joins its chain just ahead of the nearest chain flop of its
+# domain that follows another flop, so that no chain changes its ends and
+# the spare drives a short shift wire; after the nearest chain flop, it
+# drove hops of up to 460 um, and repair upsized it
 proc join_chain {flop domain} {
     global block chain_flops
     lassign [$flop getLocation] x y
     set order [lsort -integer -index 0 [lmap entry [dict get $chain_flops $domain] {
         list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
     }]]
-    set best ""
-    foreach entry [lrange $order 0 199] {
-        lassign $entry distance previous
-        set follower ""
-        foreach iterm [[[$previous findITerm Q] getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set follower $iterm
-            }
-        }
-        if {$follower eq ""} {
+    foreach entry $order {
+        set follower [[lindex $entry 1] findITerm SCD]
+        set driver [[$follower getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
             continue
         }
-        lassign [$previous getLocation] previous_x previous_y
-        lassign [[$follower getInst] getLocation] next_x next_y
-        set added [expr {$distance + abs($next_x - $x) + abs($next_y - $y) - abs($next_x - $previous_x) - abs($next_y - $previous_y)}]
-        if {$best eq "" || $added < [lindex $best 0]} {
-            set best [list $added $previous $follower]
-        }
+        set shift [$follower getNet]
+        set output [odb::dbNet_create $block "[$flop getName]_q"]
+        [$flop findITerm SCD] connect $shift
+        [$flop findITerm Q] connect $output
+        $follower disconnect
+        $follower connect $output
+        [$flop findITerm SCE] connect [[[lindex $entry 1] findITerm SCE] getNet]
+        [$flop findITerm CLK] connect [[$block findBTerm $domain] getNet]
+        dict lappend chain_flops $domain [list $flop $x $y]
+        return
     }
-    if {$best eq ""} {
-        error "spares: no chain flop of $domain with a follower near [$flop getName]"
-    }
-    lassign $best added previous follower
-    set shift [[$previous findITerm Q] getNet]
-    set output [odb::dbNet_create $block "[$flop getName]_q"]
-    [$flop findITerm SCD] connect $shift
-    [$flop findITerm Q] connect $output
-    $follower disconnect
-    $follower connect $output
-    [$flop findITerm SCE] connect [[$previous findITerm SCE] getNet]
-    [$flop findITerm CLK] connect [[$block findBTerm $domain] getNet]
-    dict lappend chain_flops $domain [list $flop $x $y]
+    error "spares: no chain flop of $domain that follows another near [$flop getName]"
 }
 
 # a group's tie cells and their nets, every other input on the low one
@@ -301,7 +338,6 @@ set kinds {
 set group 0
 foreach point $points {
     lassign $point x y flops
-    lassign [nearest_row_place [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $cluster_limit] place_x place_y room
     set prefix [format spare_%02d $group]
     lassign [tie_cells $prefix] low high low_cell high_cell
     set insts [list $low_cell $high_cell]
@@ -319,7 +355,7 @@ foreach point $points {
         set flop [spare_flop ${prefix}_flop $low $high]
         lappend insts $flop
     }
-    arrange_group $insts [expr {$place_x + $room / 2}] $place_y
+    arrange_group $insts [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     if {$flops} {
         join_chain $flop core_clk
     }
@@ -362,13 +398,12 @@ if {$level eq "bsa_top"} {
     set ys [lmap entry [dict get $chain_flops hclk] {lindex $entry 2}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [nearest_row_place $x $y $cluster_limit] place_x place_y room
     lassign [tie_cells spare_fabric] low high low_cell high_cell
     set insts [list $low_cell $high_cell]
     for {set index 0} {$index < 4} {incr index} {
         lappend insts [spare_flop spare_fabric_flop_$index $low $high]
     }
-    arrange_group $insts [expr {$place_x + $room / 2}] $place_y
+    arrange_group $insts $x $y
     foreach flop [lrange $insts 2 end] {
         join_chain $flop hclk
     }

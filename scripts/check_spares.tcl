@@ -4,7 +4,7 @@ set level $::env(LEVEL)
 # (the top's west channel), fabric flops
 set plan {
     bsa_slice {groups 32 without_flop 0 fabric 0}
-    bsa_top   {groups 81 without_flop 6 fabric 4}
+    bsa_top   {groups 82 without_flop 6 fabric 4}
 }
 set reach 150.0
 set metal_revision 0x01
