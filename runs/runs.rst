@@ -680,3 +680,83 @@ the stage that measures them has run.
      - --
      - --
      - Release 1.1
+   * - spare-trial-1
+     - bsa_top
+     - placement with release 1.1's slice views, first spare stage: the six west-channel groups snapped into the band (22.1 um rows shorter than the 24 um cluster)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - spare-trial-2
+     - bsa_top
+     - placement, clusters fitted to the row: three spare flops upsized to sg13g2_sdfrbpq_2 on hops of 229 to 355 um; cells up to 164.8 um from a spare
+     - 0.000
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - fifth-build
+     - bsa_slice
+     - final and views, 28 spare groups (tiles of 135 um): flow setup +0.197 ns, fast hold +0.047 ns; spare check passes on the placement (145.7 um) and fails from the tree on (157.1 um, a delay cell moved three rows); the top's placement stopped when the spare stage was edited during the run
+     - +0.197
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - slice-spares-1
+     - bsa_slice
+     - signoff run --record on fifth-build: SIGNOFF PASS, 29 checks, hold +0.022 ns; the row it wrote to runs/signoff.csv was taken back, since the build was superseded
+     - +0.197
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 269,980
+     - Release 2.0
+   * - sixth-build
+     - both
+     - slice global route stopped on one Metal5 overflow at bank 1's strip mouth (GRT-0116), and its ECO stage on the same edge: 100 rerouting rounds clear both; slice final setup +0.363 ns, fast hold +0.033 ns, spare check passes on every stage (140.8 um); top placed (52.9%), tree and global route without overflow, hold -0.080 ns after repair; top spare check fails (spare_11_flop upsized, cells up to 157.7 um from a spare); stopped in the top's route
+     - 0.000
+     - 0
+     - -0.080
+     - 0
+     - --
+     - --
+     - Release 2.0
+   * - slice-record-2.0-1
+     - bsa_slice
+     - signoff run --record on sixth-build's slice: SIGNOFF PASS, 29 checks, 31.26 mW; its row in runs/signoff.csv stands until the seventh build's slice is recorded
+     - +0.363
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 271,000
+     - Release 2.0
+   * - seventh-build
+     - both
+     - spares set on free sites and FIRM before legalization, regions less their macros (82 top groups), splice ahead of the nearest chain flop; slice ECO stage stopped on RSZ-0074, mended by routing the edited nets again; slice final setup +0.111 ns, fast hold +0.016 ns, spare check passes on every slice stage (135.9 um) and on the top's placement (136.7 um); top in detailed route when the session ended
+     - +0.111
+     - 0
+     - +0.016 (fast)
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - slice-spares-7
+     - bsa_slice
+     - signoff run --record on seventh-build's slice: SIGNOFF FAIL, drc and lvs on a GDS streamed after the run started (stale), electrical on one memory input slew (B_DIN[24], 0.721 of 0.595 ns) and one capacitance (read_word[28]_reg/Q, 308.6 of 300 fF); its row in runs/signoff.csv was taken back
+     - +0.111
+     - 0
+     - +0.025
+     - 0
+     - --
+     - 271,330
+     - Release 2.0

@@ -1,0 +1,196 @@
+Release 2.0: the base-layer revision
+====================================
+
+Release 2.0 rebuilds both levels from the sources, which now hold release
+1.1's ``DEF_STATE`` and the revision unit, with spare cells at both
+levels. The outline, pins, pin order, macro and slice places, clock
+architecture, power grid, constraints and routing layers are release
+1.0's. This record follows the builds of the new sources. The release
+run itself is still to come.
+
+Sources
+-------
+
+The eco/ patches were applied to ``rtl/bsa_registers.v``,
+``rtl/bsa_top.v``, ``model/bsa_model.sv`` and ``tb/bsa_top_tb.sv``, and
+``rtl/bsa_revision.v`` was added. The top's synthesis keeps the sixteen
+revision tie cells, and the floorplan and scan stages keep them too
+(16 cells after each, one loaded cell per bit). The function checks on
+the new sources:
+
+.. table:: Function checks on the release 2.0 sources
+
+   ==========  ==================  ===============  ================
+   level       bench               lines, branches  mutants
+   ==========  ==================  ===============  ================
+   bsa_top     12 of 12 runs pass  98.7%, 98.8%     27/30, 17/20
+   bsa_slice   12 of 12 runs pass  96.2%, 95.6%     26/30, 15/20
+   ==========  ==================  ===============  ================
+
+The registers run checks each field of ``ID`` on its own. A copy of the
+RTL with the metal revision at 0x03, one with the base revision at 0x41
+and one with the name field at 0x4254 each failed that run with the
+field named. No mutant is drawn in ``bsa_revision``, which holds only
+cell instances.
+
+Releases 1.0 and 1.1 from release 1.1's commit: a fresh clone of
+``57758dc`` ran ``make bsa_slice-synth bsa_top-synth
+build/bsa_top_def_state/synth.v`` in 45 s, and the three netlists equal
+those of the release 1.1 run byte for byte.
+
+Placement trials of the spare stage
+-----------------------------------
+
+The spare stage was first tried on the top's placement with the slice
+views of release 1.1 (not part of any build):
+
+- The west channel's rows are 22.1 um long, shorter than the 24 um cluster
+  that the stage then laid out, so the six west-channel groups were
+  snapped into the band at its west corners. The stage now fits a cluster
+  to the row.
+- Three spare flops were upsized to ``sg13g2_sdfrbpq_2`` by the electrical
+  repair. Each had been spliced after its nearest chain flop and so drove
+  that flop's old hop, 229 to 355 um long.
+
+Fifth build
+-----------
+
+Spare tiles of at most 135 um half width plus half height, clusters
+centred on the tile centre, spares movable after placement. The slice
+was built to its views: 28 groups, final setup +0.197 ns, fast hold
++0.047 ns, and its sign-off run (not recorded) gave SIGNOFF PASS with 29
+checks, setup +0.197 ns and hold +0.022 ns. The spare check passed on
+the placement (worst 145.7 um) and failed on every later stage:
+
+::
+
+   spares bsa_slice build/bsa_slice/cts.odb: FAIL: logic farther than 150.0 um from a spare (1: input1174 157.1 um from delay)
+   spares bsa_slice build/bsa_slice/final.odb: FAIL: logic farther than 150.0 um from a spare (2: hold9588 152.0 um from a21oi, input1174 157.1 um from delay)
+
+The clock tree stage's legalization had moved ``spare_00_delay`` three
+rows up. The top's placement of this build stopped when the spare stage
+was edited while it ran. Fix: tiles of at most 130 um, spares FIRM after
+placement, and each spare flop spliced at the chain hop that it
+lengthens least.
+
+Sixth build
+-----------
+
+The slice's global route stopped with one overflow:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+   comment: capacity:31 usage:32 overflow:1
+   bbox = (698.4000, 489.6000) - (705.6000, 496.8000) on Layer -
+
+The edge is on Metal5 at the east mouth of bank 1's strip, where the
+strip's nets leave for the east side, and the slice's ECO stage stopped
+on the same edge one row higher. After 100 rerouting rounds instead of
+50 both routed without overflow; a route that reaches no overflow
+earlier is unchanged by the larger limit. The slice then closed with
+setup +0.363 ns and fast hold +0.033 ns in the flow, and its sign-off
+run with ``--record`` gave SIGNOFF PASS, 29 checks, setup +0.363 ns and
+hold +0.042 ns. The spare check passed on every stage database and on
+the final netlist (worst 140.8 um).
+
+The top was placed (utilization 52.9% before spares), built its tree and
+routed globally without overflow, with setup met and hold at -0.080 ns
+after the global route's repair (``u_distributor.data_q[116]``, a sample
+bus input register, which the later stages repair). Its worst placement
+path was ``scan_en`` into the slices (-0.036 ns with ideal clocks): the
+slice's view now asks 4.517 ns of setup on ``scan_en`` against 4.315 ns
+at release 1.0, since its spare flops lengthen the scan enable tree.
+The spare check failed on the top's placement, tree and global route:
+
+::
+
+   spares bsa_top build/bsa_top/grt.odb: FAIL: wrong master (1: spare_11_flop sg13g2_sdfrbpq_2);
+     logic farther than 150.0 um from a spare (6: fanout24667 151.1 um from nand2, _19375_ 154.3 um from nor2, ...)
+
+- ``spare_11_flop`` was spliced behind ``spare_10_flop`` on a hop whose
+  follower stood 460 um away, and repair upsized it.
+- The cells beyond 150 um stand in the two-row strips between the band's
+  edges and the matcher memories. Their tiles' centres lay on the
+  memories and were snapped to rows on the far side.
+- A group of the north centre channel was pushed 100 um along the
+  channel by legalization, where the sample bus's port cells fill the
+  rows, and its flop stood 157.7 um from a channel cell.
+
+The build was stopped during the top's detailed route. Fix: each region
+is taken less the macros inside it, so that the strips along the
+memories get groups of their own; the spares are set on free sites
+around the tile centre by the stage itself and are FIRM before the
+logic is legalized around them; a spare flop is spliced just ahead of
+the nearest chain flop that follows another flop, so that it drives a
+short wire.
+
+Seventh build
+-------------
+
+The spare stage now sets each group on free sites around its tile's
+centre and makes it FIRM before detailed placement, takes each region
+less the macros inside it, and splices a spare flop ahead of the nearest
+chain flop that follows another. The slice's ECO stage first stopped in
+timing repair:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout8612/X' and net 'net8609'
+   at grid (334800, 162000): found route to 1 pins, expected 5
+
+The stage's own edits (fanout splits, size-ups) had left that net's
+global route short of its pins, so the edited nets are now routed again
+before timing repair. The slice then closed in the flow with setup
++0.111 ns and fast hold +0.016 ns, and the spare check passed on every
+stage database and on the final netlist (worst 135.9 um, ``xor2`` from
+an input buffer at the pin edge).
+
+.. table:: Spare check, worst distance to a spare of any kind
+
+   ==============  =================  ===================  ===================
+   build           slice placement    slice final          top placement
+   ==============  =================  ===================  ===================
+   fifth           145.7 um           157.1 um (FAIL)      --
+   sixth           140.8 um           140.8 um             157.7 um (FAIL)
+   seventh         135.5 um           135.9 um             136.7 um
+   ==============  =================  ===================  ===================
+
+The top (82 groups, 1,230 spare cells, 16,105 um2, utilization 52.9%
+before spares) passed the spare check on its placement, tree and global
+route (worst 136.7 um, 80 spare flops on chains 8 to 11 of 2,428, 2,436,
+2,440 and 118 flops, revision unit read as 0x01). Its global route has
+no overflow, setup is met after the route's repair and hold stands at
+-0.053 ns, which the later stages repair. The build was in the top's
+detailed route when this record was written.
+
+The slice's sign-off run of this build (``slice-spares-7``) failed:
+
+::
+
+   FAIL  electrical   13 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_bank0.u_memory_b.u_macro/B_DIN[24] 0.7211 ns (at most 0.5952)
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank0.read_word[28]_reg/Q 308.6 fF (at most 300)
+   FAIL  lvs          0 of 3 items passed
+        fail gds/wires: 127967 shapes of the database are missing from the GDS
+
+The drc and lvs failures come from a GDS of the sixth build: the run was
+started after ``make bsa_top-place``, which builds the slice's views but
+not its stream, and the stream was written only when ``make final``
+followed. The electrical misses are the slice's own.
+``patch_buffer_19634``, which the patch stage put in front of ``B_DIN[24]``,
+was legalized to (721.4, 260.8), east of the memory column and far from
+the pin, and ``u_bank0.read_word[28]_reg`` at (92.6, 177.7) in bank 0's
+strip drives a NAND gate 700 um away at (800.6, 177.7). Both nets were
+rerouted by the patch stage's own round, which leaves no later round to
+catch them. The bank strips are the slice's densest rows, and the four
+FIRM spare groups in each now take part of their room. Open: the cause
+of the buffer's placement is to be read on the database, and the slice
+rebuilt with the fix, which will also rebuild the top, since the slice's
+abstract follows its shapes.
+
+The layout pictures ``bsa_slice_release_2.0.png`` (the seventh build's
+routed slice) and ``bsa_top_place_release_2.0.png`` (its top placement)
+mark each spare group with a magenta box. The excerpts in
+``excerpts/release_2.0/`` are those of ``slice-record-2.0-1``, the sixth
+build's slice, whose row still stands in ``signoff.csv``.

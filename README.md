@@ -19,63 +19,68 @@ behaviour), *Huia-BSA specification* (structure, pipelines, clocks),
 every run (`runs/runs.rst`), a record of each run that decided something,
 the layout pictures and report excerpts.
 
+## Release 2.0 (in progress)
+
+Release 2.0 is the next base-layer revision. The definition state
+read-back of release 1.1 is now in the sources (RTL, model and bench),
+`ID` reads `4253_4201`, its metal revision byte coming from a revision
+unit of sixteen kept tie cells (`rtl/bsa_revision.v`), and both levels
+carry spare cells for metal-only changes: 32 groups of 15 cells in the
+slice and 81 at the top, with four `hclk` spare flops beside the register
+port (*Huia-BSA floorplan, clocking and power*, section *Spare cells*).
+The outline, pins, pin order, floorplan, clock architecture, power grid,
+constraints and routing layers are those of release 1.0. A spare check
+(`make check-spares`) holds the count, mix, ties, open outputs, clock and
+chain connections and the 150 um distance of the spares, and the
+revision unit, to every stage database and to the final netlists.
+
+Release 2.0 is not signed off yet. The rebuild of both levels from the
+new sources, its recording runs and the release run are open
+(section *Closed and open*).
+
 ## Release 1.1
 
 Release 1.1 adds `DEF_STATE`, 32 read-only words at 0x080 to 0x0FC with
 each definition's pulse count and half bit, and reads `ID` as
-`4253_4102` (*Huia-BSA interface*, section *Register port*). It is made
-as an ECO on release 1.0's final top database. The released RTL, model,
-bench and flow scripts stay as they are. The RTL, model and bench changes
-are patches in `eco/` that make applies to a copy in
-`build/bsa_top_def_state/src`, whose design file
-(`designs/bsa_top_def_state.json`) names the unchanged files by their
-released paths. A script stage (`eco/def_state.tcl`) splices a separately
-mapped 137-cell select and glue into the released layout, with 43
-buffers on the select address (`runs/def_state_eco.rst`). The slice is
-not touched. The ECO's sign-off configuration is
-`signoff/bsa_top_def_state.toml`: the locked limits of the top, a
-[frozen] table (ports, pins, pin order, outline, clock tree and placement
-of release 1.0's final database) and goals on the cells and nets that
-the ECO changes.
-
-The release run (`runs/release_1.1.rst`) is one command,
-`make -j2 signoff SIGNOFF_ARGS=--release`, in a clean clone of
-`57758dc` with an empty build folder and the lock beside it (6 h 3 min).
-It rebuilt release 1.0's stages, whose GDS, netlists, LEF and Liberty
-equal release 1.0's checksums, ran the ECO (`def-state-3`, whose GDS and
-netlist equal those of the ECO built in the first clone, `def-state-2`,
-byte for byte), the sign-off command at release on the slice and on the
-ECO configuration, and the project's checks on the ECO layout. The base
-top's own sign-off run is left out, since no check reads it. The slice
-gives **SIGNOFF PASS** at release (`slice-release-8`, 30 checks), and so
-does the ECO configuration (`top-def-state-release-2`, 32
-checks, lock, frozen, goals, lvs and levels among them). `make
-check-own` passes whole on the ECO layout, and so do the slice budgets.
-**Release 1.1 is signed off.** An earlier clone's run at release of the
-ECO configuration (`top-def-state-release-1`) failed on the order of the
-two runs and a missing record row; both are mended, and the record keeps
-that run.
-
-Release 1.1 is commit `57758dc`, the commit of the release run; no tag
-marks it in the repository. The figures come from that run, and later
-commits change records and documents only. The table names the run of
-each.
+`4253_4102`. It was made as an ECO on release 1.0's final top database,
+with the RTL, model and bench changes as patches applied to a copy and a
+script stage that spliced a separately mapped select into the released
+layout (`runs/def_state_eco.rst`). Its release run, one
+`make -j2 signoff SIGNOFF_ARGS=--release` in a clean clone of `57758dc`
+with the lock beside it (6 h 3 min, `runs/release_1.1.rst`), gave
+**SIGNOFF PASS** at release on the slice (`slice-release-8`, 30 checks)
+and on the ECO configuration (`top-def-state-release-2`, 32 checks), and
+every project check passed on the ECO layout. **Release 1.1 is signed
+off.** It is commit `57758dc`; no tag marks it in the repository.
 
 ## Release 1.0
 
-Release 1.0 is commit `d7b5e2d`; no tag marks it in the repository. The
-RTL is frozen (*Huia-BSA specification*, section *RTL freeze*); one
-change followed under the freeze rule (C1 in *Design review*, section
-*Changes after RTL freeze*). Its release run rebuilt both levels from a
-clean clone in 4 hours 52 minutes and gave **SIGNOFF PASS** at release on
-both levels (`slice-release-4`, 30 checks; `top-release-2`, 31 checks),
-with every project check passing (`runs/release_1.0.rst`). The release
-1.1 run rebuilt its stages again with the same checksums. To rebuild and
-sign off release 1.0 from this commit, run `make -j2 signoff RELEASE=1.0
-SIGNOFF_ARGS=--release`: the stages are the same, and the top's sign-off,
-the own checks and the hand-off then read `build/bsa_top`.
+Release 1.0 is commit `d7b5e2d`; no tag marks it in the repository. Its
+release run rebuilt both levels from a clean clone in 4 hours 52 minutes
+and gave **SIGNOFF PASS** at release on both levels (`slice-release-4`,
+30 checks; `top-release-2`, 31 checks), with every project check passing
+(`runs/release_1.0.rst`).
+
+## Rebuilding releases 1.0 and 1.1
+
+The ECO of release 1.1, its patches, its sign-off configuration and its
+make rules have left the head, so both releases are rebuilt from
+release 1.1's commit. In a clean clone, `git checkout 57758dc` and then
+`make -j2 signoff SIGNOFF_ARGS=--release` rebuilds and signs off release
+1.1, and the same command with `RELEASE=1.0` release 1.0; the lock
+folder must stand beside the clone for the lock check. A fresh clone of
+`57758dc` synthesized the slice, the top and release 1.1's patched copy
+(`make bsa_slice-synth bsa_top-synth build/bsa_top_def_state/synth.v`,
+45 s) into netlists equal byte for byte to those of the release 1.1 run.
 
 ## Targets
+
+The table gives release 1.1, the last signed-off release, at commit
+`57758dc`. Release 2.0's figures so far are in `runs/release_2.0.rst`
+(seventh build: slice setup +0.111 ns and fast hold +0.016 ns in the
+flow, spare check passing on every slice stage and on the top's
+placement, tree and global route, worst 136.7 um of 150 um); none of
+them is signed off.
 
 Release 1.1, on the ECO layout (`def-state-3`, equal to `def-state-2`)
 with the slice of release 1.0, from the release run at `57758dc`. The
@@ -118,20 +123,29 @@ and release 1.0's files.
 
 ## Closed and open
 
-Closed: release 1.1's sign-off, SIGNOFF PASS at release on the slice
-and on the ECO configuration from one `make signoff` in a clean clone;
-the definition state read-back in RTL, model, bench and layout, with its
-function checks in CI; the ECO's equivalence with the patched copy and
-the patched RTL; the frozen design; setup and hold at each level and
-flat on the ECO layout; the own checks on the ECO layout; the hand-off
-of release 1.1 (`make handoff`, 25 files, manifest in
-`runs/excerpts/handoff_manifest_def_state.csv`). The slice's hand-off
-files equal release 1.0's, the SPEF files apart, whose only record is a
-checksum over their dated header, and the top's LEF has release 1.0's
-pins.
+Closed: release 1.1's sign-off (SIGNOFF PASS at release on the slice and
+on the ECO configuration from one `make signoff` in a clean clone, every
+project check passing on the ECO layout, the hand-off of release 1.1).
+For release 2.0: the sources with `DEF_STATE` and the revision unit, and
+their function checks at both levels in CI (bench 12 of 12 runs, top
+coverage 98.7% of lines and 98.8% of branches, mutants 27 of 30 and 17 of
+20); the revision unit kept through synthesis, floorplan and scan; the
+spare stage at both levels and the spare check with its bad input;
+releases 1.0 and 1.1 rebuildable from `57758dc` (a fresh clone's
+synthesis equals the release 1.1 run's netlists).
 
 Open:
 
+- release 2.0's build: the seventh build's slice misses the sign-off
+  command's electrical check on one memory input slew (`B_DIN[24]`, 0.721
+  of 0.595 ns) and one output capacitance (308.6 of 300 fF), left by the
+  patch stage in bank 0's strip (`runs/release_2.0.rst`, listed in
+  `signoff/pending`); its top was in detailed route. Both levels are to
+  be rebuilt with the fix, then recorded (`signoff run --record` on both
+  levels, committed) and released by one `make signoff` from a clean
+  clone with the lock beside it.
+- `make check-own`, the slice budgets, the hand-off with the spare maps
+  and the slice cover have not been run on a release 2.0 layout.
 - as at release 1.0, each in `signoff/pending` with its figure and cause,
   neither a check of the sign-off command nor a target of the
   requirements: the read-back of the top's hand-off Liberty on
@@ -139,10 +153,11 @@ Open:
   `runs/view_derates.rst`), and the stricter antenna deck's 2 markers
   over 220 (worst 242.2, inside slice 0 by its pin edge), which the ECO's
   GDS shows unchanged (`runs/excerpts/bsa_top_def_state_antenna_probe.txt`,
-  `runs/antenna_trial.rst`).
-- the release run takes 6 h 3 min on this machine at the pinned thread
-  counts (`runs/release_1.1.rst`), so it fits in an eight-hour session
-  only when it is started first.
+  `runs/antenna_trial.rst`). Both are of release 1.0's and 1.1's layouts
+  and are to be measured again on release 2.0's.
+- release 1.1's run took 6 h 3 min; release 2.0's, without the ECO, is
+  expected near release 1.0's 4 h 52 min, so it fits a session when it is
+  started first.
 
 Every metal layer is under the kit's density minimums, since the block is
 delivered unfilled for chip-level fill: on the ECO's GDS Metal2 reads
@@ -157,39 +172,35 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the slice, on the released top and on the ECO configuration
-(on the patched copy), the slice through global placement, the early
-constraint checks on the placed slice and the synthesized top, the
-floorplan check with its bad input, and the four-state reset simulation
-on the patched RTL with its bad input.
+checks on the slice and the top, the slice through global placement,
+the early constraint checks on the placed slice and the synthesized top,
+the floorplan check with its bad input, the spare check on the placed
+slice, and the four-state reset simulation with its bad input.
 
-`make final` builds release 1.0's stages at both levels to GDS (the
-slice first, since the top uses its views; each stage reruns only when
-its inputs' content changes; the slice's stages and the top's up to
-placement run at 8 threads and the top's later stages at 12, pinned in
-the Makefile, since a run repeats exactly only at a fixed count).
-`make def-state-final` applies the patches, synthesizes the copy, maps
-the patch and runs the ECO stage on the top's final database, into
-`build/bsa_top_def_state` (12 threads). `make signoff` does all that,
-runs the sign-off command on the slice and then on the ECO configuration
-(`SIGNOFF_ARGS=--release` for a release), and then `make check-own` and
-the slice budgets on the ECO layout: flat timing across both levels at
-three corners, the flat clock report, hold-buffer share, TopMetal2
-spacing, scan shift through every chain, utilization and the four-state
-reset simulation on the patched RTL and on the ECO netlist.
-`make check-own-bad` shows each of them failing on its bad input.
-`RELEASE=1.0` on any of these targets points them at release 1.0's top
-instead. `make handoff` writes the hand-off views of both levels (GDS,
-LEF with antenna data, Liberty at three corners, the final netlists,
-SPEF at three corners, SDC by mode), the slice budgets, the flat clock
-report and a manifest with checksums into `build/handoff`. The top's
-Liberty there is the flow's view with its input checks and output delays
-measured on the flat netlists, the checks with the 5% derates.
-`make check-slice-budgets` and `make handoff-readback` hold the assembled
-design to the slice budgets and the top's Liberty view to the flat
-netlists. The probes `make density-probe` and `make antenna-probe` run
-the kit's density deck and a stricter copy of its antenna deck on the
-top's GDS (`ANTENNA_GDS=build/bsa_top_def_state/final.gds` for the ECO's).
+`make final` builds both levels to GDS (the slice first, since the top
+uses its views; each stage reruns only when its inputs' content changes;
+the slice's stages and the top's up to placement run at 8 threads and
+the top's later stages at 12, pinned in the Makefile, since a run repeats
+exactly only at a fixed count). `make signoff` does that, runs the
+sign-off command on the slice and then on the top
+(`SIGNOFF_ARGS=--release` for a release), and then `make check-own`, the
+slice budgets, the hand-off and the slice cover. `make check-own` runs
+flat timing across both levels at three corners, the flat clock report,
+hold-buffer share, TopMetal2 spacing, scan shift through every chain,
+utilization, the four-state reset simulation on the RTL and on the final
+netlists, and the spare check. `make check-own-bad` shows each of them
+failing on its bad input. `make handoff` writes the hand-off views of
+both levels (GDS, LEF with antenna data, Liberty at three corners, the
+final netlists, SPEF at three corners, SDC by mode), the slice budgets,
+the flat clock report, a spare map of each level and a manifest with
+checksums into `build/handoff`. The top's Liberty there is the flow's
+view with its input checks and output delays measured on the flat
+netlists, the checks with the 5% derates. `make check-slice-budgets` and
+`make handoff-readback` hold the assembled design to the slice budgets
+and the top's Liberty view to the flat netlists. `make slice-cover`
+reports the share of each slice layer that the top's wires cover. The
+probes `make density-probe` and `make antenna-probe` run the kit's
+density deck and a stricter copy of its antenna deck on the top's GDS.
 
 ## Tools
 
