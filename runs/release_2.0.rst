@@ -174,20 +174,43 @@ The slice's sign-off run of this build (``slice-spares-7``) failed:
    FAIL  lvs          0 of 3 items passed
         fail gds/wires: 127967 shapes of the database are missing from the GDS
 
-The drc and lvs failures come from a GDS of the sixth build: the run was
+A second run on the same database with its own GDS (``slice-spares-7b``)
+passed drc and lvs and failed electrical as above, and record on the setup
+slack (0.111 ns against the sixth build's recorded 0.363 ns); 28 checks
+passed. The first run's drc and lvs failures came from a GDS of the sixth
+build: the run was
 started after ``make bsa_top-place``, which builds the slice's views but
 not its stream, and the stream was written only when ``make final``
 followed. The electrical misses are the slice's own.
 ``patch_buffer_19634``, which the patch stage put in front of ``B_DIN[24]``,
 was legalized to (721.4, 260.8), east of the memory column and far from
 the pin, and ``u_bank0.read_word[28]_reg`` at (92.6, 177.7) in bank 0's
-strip drives a NAND gate 700 um away at (800.6, 177.7). Both nets were
-rerouted by the patch stage's own round, which leaves no later round to
-catch them. The bank strips are the slice's densest rows, and the four
-FIRM spare groups in each now take part of their room. Open: the cause
-of the buffer's placement is to be read on the database, and the slice
-rebuilt with the fix, which will also rebuild the top, since the slice's
-abstract follows its shapes.
+strip drives a NAND gate 700 um away at (800.6, 177.7). The memory pin sits at (574.5, 186.4) on the
+memory's lower edge, reached only from the strip, and its driver, the
+hold cell ``hold9240``, had been placed at (712.8, 260.8), outside the
+strip. From the flow's extraction at the slow corner:
+
+::
+
+   Net net9237
+    Wire capacitance: 0.29
+    patch_buffer_19634/X output (sg13g2_buf_4) (723, 263)
+    u_bank0.u_memory_b.u_macro/B_DIN[24] input (574, 186)
+   Net u_bank0.read_word[28]
+    Wire capacitance: 0.30
+    u_bank0.read_word[28]_reg/Q output (sg13g2_sdfrbpq_1) (109, 179)
+    _11002_/B input (sg13g2_nand2_1) (801, 179)
+
+A wire capacitance of 0.29 pF over a span of 222 um means a detour of
+well over a millimetre: the detailed route reached the pin round the
+strip's east mouth, the edge that overflowed in the sixth build's global
+routes. Both nets were rerouted by the patch stage's own round, which
+leaves no later round to catch them. The bank strips hold 68.7% and
+69.6% of their row area in cells at the end (release 1.0: 65.5% and
+66.8%), 791 um2 of each being its four FIRM spare groups. Open: the fix
+at the strip mouths (spares and late buffers kept out of them, or the
+patch stage's buffer set beside the memory pin), then the slice and the
+top rebuilt, since the slice's abstract follows its shapes.
 
 The layout pictures ``bsa_slice_release_2.0.png`` (the seventh build's
 routed slice) and ``bsa_top_place_release_2.0.png`` (its top placement)

@@ -760,3 +760,13 @@ the stage that measures them has run.
      - --
      - 271,330
      - Release 2.0
+   * - slice-spares-7b
+     - bsa_slice
+     - signoff run on seventh-build's slice with its own GDS (--out build/signoff_check): SIGNOFF FAIL, 28 passed; drc and lvs pass; electrical fails as in slice-spares-7; record fails on setup slack (0.111 ns against the sixth build's recorded 0.363 ns); both in signoff/pending
+     - +0.111
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 271,330
+     - Release 2.0

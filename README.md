@@ -139,8 +139,11 @@ Open:
 - release 2.0's build: the seventh build's slice misses the sign-off
   command's electrical check on one memory input slew (`B_DIN[24]`, 0.721
   of 0.595 ns) and one output capacitance (308.6 of 300 fF), left by the
-  patch stage in bank 0's strip (`runs/release_2.0.rst`, listed in
-  `signoff/pending`); its top was in detailed route. Both levels are to
+  patch stage on nets that detour round bank 0's strip mouth
+  (`runs/release_2.0.rst`); drc, lvs and 26 other checks pass. The miss
+  and the stale record row of the slice are listed in `signoff/pending`.
+  The top passed the spare check through global route and was in
+  detailed route. Both levels are to
   be rebuilt with the fix, then recorded (`signoff run --record` on both
   levels, committed) and released by one `make signoff` from a clean
   clone with the lock beside it.
