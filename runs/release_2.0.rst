@@ -214,6 +214,11 @@ top rebuilt, since the slice's abstract follows its shapes.
 
 The layout pictures ``bsa_slice_release_2.0.png`` (the seventh build's
 routed slice) and ``bsa_top_place_release_2.0.png`` (its top placement)
-mark each spare group with a magenta box. The excerpts in
-``excerpts/release_2.0/`` are those of ``slice-record-2.0-1``, the sixth
-build's slice, whose row still stands in ``signoff.csv``.
+mark each spare group with a magenta box. In ``excerpts/release_2.0/``,
+``bsa_slice_signoff.txt``, ``bsa_slice_worst_paths.txt``,
+``bsa_slice_clock.txt`` and ``bsa_slice_congestion.txt`` are those of
+``slice-record-2.0-1``, the sixth build's slice, whose row still stands
+in ``signoff.csv``; ``bsa_slice_seventh_signoff.txt`` and
+``bsa_slice_seventh_worst_paths.txt`` are those of ``slice-spares-7b``,
+and ``seventh_spares.txt`` holds the spare check on the seventh build's
+final slice and the top's global route.
