@@ -4,6 +4,30 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 file mkdir $out/reports
 
+# the revision unit's tie cells are dont_touch from the floorplan on, before
+# its tie repair, and global_connect passes over dont_touch cells, so their
+# supply pins, which stand on the rails, join the supply nets here
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend kept $inst
+                break
+            }
+        }
+    }
+}
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "supply pins joined on kept cells: [llength $kept]"
+
 # database and def first, since extraction drops the router's patches; the
 # database is moved into place whole, as the next level and sign-off read it
 write_db $out/final.tmp.odb

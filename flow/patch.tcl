@@ -39,7 +39,13 @@ file mkdir $out/reports
 # (0.72 ns), with 6 ns of slack on its own outputs. A register at the end
 # of a path that misses setup, more than 300 um from the gate before such a
 # string and with over 1 ns of slack from its output, loses the string and
-# is placed beside that gate.
+# is placed beside that gate. Its clock comes on from its own leaf of the
+# tree through a buffer at the leaf's driver and one more every 500 um of
+# the way: on a trial without them, the moved hdr_word0[14]_reg's clock
+# pin had 394 ps of slew at the typical corner against a limit of 150 ps,
+# and the nearest register behind its clock gate's enables stands 691 um
+# from hdr_word1[0]_reg's new place (the header registers sit beside the
+# merger).
 set phase $::env(PHASE)
 set drivers_file $out/reports/patch_drivers_$round.txt
 set holds_file $out/reports/patch_holds_$round.txt
@@ -291,10 +297,11 @@ if {$phase eq "find"} {
         }
     }
 
-    # drivers on cells that are moved keep their cells
+    # drivers on cells that are moved keep their cells, and so does the gate
+    # beside which a far register goes
     set moved [lmap move $moves {lindex $move 0}]
     foreach line $relocations {
-        lappend moved {*}[lrange $line 2 end]
+        lappend moved {*}[lrange $line 1 end]
     }
     set drivers [lsort -unique [lmap driver $drivers {
         expr {[get_full_name [get_cells -of_objects [find_pin $driver]]] in $moved ? [continue] : $driver}
@@ -350,7 +357,7 @@ if {$phase eq "find"} {
     close $file
     set file [open $far_file w]
     foreach line $relocations {
-        puts $file [join $line]
+        puts $file $line
     }
     close $file
     exit
@@ -394,7 +401,8 @@ foreach line $moves {
 }
 
 # each far register loses the buffers in front of it and goes beside its
-# gate, where legalisation finds it a site
+# gate, where legalisation finds it a site, with clock buffers from its
+# leaf's driver on the way
 set far_registers {}
 foreach line $relocations {
     set string [lassign $line register gate]
@@ -402,9 +410,25 @@ foreach line $relocations {
         take_out $name
     }
     set inst [db_inst $register]
-    $inst setLocation {*}[[db_inst $gate] getLocation]
+    lassign [[db_inst $gate] getLocation] x y
+    $inst setLocation $x $y
+    set leaf [[$inst findITerm CLK] getNet]
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+        }
+    }
+    set buffers [expr {int(ceil((abs($x - $leaf_x) + abs($y - $leaf_y)) / 500000.0))}]
+    for {set k 0} {$k < $buffers} {incr k} {
+        incr count
+        set at [list [expr {($leaf_x + ($x - $leaf_x) * $k / $buffers) / 1000.0}] \
+                     [expr {($leaf_y + ($y - $leaf_y) * $k / $buffers) / 1000.0}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [find_pin $register/CLK] -location $at \
+            -buffer_name patch_${round}_buffer_$count -net_name patch_${round}_net_$count
+        [[$inst findITerm CLK] getNet] setSigType CLOCK
+    }
     lappend far_registers $inst
-    puts $report "placed beside $gate: $register, [llength $string] buffers taken out"
+    puts $report "placed beside $gate: $register, [llength $string] buffers taken out, $buffers clock buffers from [$leaf getName]"
 }
 
 # each driver one size up, or a buffer in front of the loads of a delay cell
