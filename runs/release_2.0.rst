@@ -320,3 +320,134 @@ mark each spare group with a magenta box. In ``excerpts/release_2.0/``,
 final slice and the top's global route, and
 ``bsa_top_eighth_timing.txt`` the eighth build's final top timing.
 ``bsa_top_release_2.0_eighth.png`` is the eighth build's routed top.
+
+Patch stage at the causes
+-------------------------
+
+The eighth build's top misses were read on its final database with its
+extraction (flow timing, slow corner, test ports held as in sign-off's
+function mode):
+
+- ``hold27772`` (``sg13g2_dlygate4sd3_1``, 0.930 ns at the slow corner,
+  0.329 ns at the fast corner) drives two loads: the fanout tree of the
+  ``reg_rdata`` select and ``fanout23046``, which feeds the bit-mask
+  inputs ``A_BM`` of ``u_def_lo``'s memory. Those inputs hold by 0.345 ns
+  with it and would hold by 0.016 to 0.021 ns without it at the fast
+  corner; eight of them (``A_BM[0]`` to ``A_BM[6]``, ``A_BM[13]``) fall
+  under a 50 ps margin. Their setup room is 4.4 to 5.3 ns. It is the only
+  delay cell on any path that misses setup.
+- 36 endpoints missed setup: 33 bits of ``reg_rdata`` and
+  ``u_distributor.window_cycles``, whose 30 worst paths all run through
+  ``hold27772``, and three of the parser's.
+- The parser's three misses (``hdr_word1[0]_reg`` -0.247 ns,
+  ``hdr_word0[10]_reg`` -0.176 ns, ``hdr_word0[14]_reg`` -0.118 ns) run
+  through single-drive NAND4, NAND3 and AOI221 cells at 0.5 to 0.73 ns of
+  slew, which the patch stage's 0.75 ns rule did not reach, and two end
+  in strings of wire buffers: ``hdr_word1[0]_reg`` stands 705 um east of
+  the gate that feeds it, behind four buffers (0.72 ns), and
+  ``hdr_word0[14]_reg`` 1,130 um from its gate, behind three. Their own
+  outputs have 6.1 and 6.3 ns of setup slack.
+- The 12 buffers over the fanout limit of 8 in the flow's report are
+  over it only by counting antenna diodes: none drives more than eight
+  logic loads (the diodes are 1 to 8 of each net's pins). The slice's
+  final report in the flow lists two such buffers (``fanout8825`` with 6
+  logic loads and 4 diodes, ``fanout9157`` with 8 and 1), and the
+  sign-off command's fanout check passes on that slice with a worst of 8
+  of 8 (``slice-signoff-2.0-3``).
+
+Fixes in the patch stage (``1b647e3``), each in its find session with a
+line in ``patch.txt``:
+
+- a delay cell on a path that misses setup is taken out, its loads
+  joining its input net, and the same cell goes in front of each group of
+  the hold ends behind it that would miss hold without it (50 ps margin,
+  either corner), if each of those ends has the cell's delay and 0.1 ns
+  of setup room; the paths through it are judged again in the next round;
+- a register at the end of a path that misses setup, more than 300 um
+  from the gate in front of a string of single-load buffers at its D
+  input, and with over 1 ns of setup slack from its output, loses the
+  string and is placed beside that gate;
+- slow drivers on paths that miss setup are judged from 0.5 ns of slew,
+  not 0.75 ns.
+
+First trial (``eighth-build-top-patch``): the stage ran again from the
+eighth build's ECO database; the slice's patch rounds ran too, found
+what they had found before and wrote views equal byte for byte to the
+eighth build's. Round 1 (1,295 s) moved ``hold27772`` in front of the
+eight ``A_BM`` inputs, placed both far registers beside their gates,
+buffered ten slow drivers and put delay cells on five distributor
+inputs; round 2 found no setup miss and sized four drivers within the
+capacitance margin; round 3 found nothing. The flow's final setup at the
+slow corner, with the test ports free, was -0.023 ns, only on ``scan_en``
+to a clock gate's ``SCE``. Its sign-off run with ``--record``
+(``top-record-2.0-1``, ``excerpts/release_2.0/bsa_top_patch_trial_signoff.txt``)
+gave SIGNOFF FAIL, 25 checks passed:
+
+- slack and electrical failed only on their pending rows, under which
+  nothing failed any more (setup +0.021 ns, hold +0.040 ns; the sign-off
+  command does not count antenna diodes as fanout);
+- clocks: clock slew at the typical corner of 394 ps against 150 ps at
+  ``hdr_word0[14]_reg/CLK``, 12 of 7,422 clock pins over, on the leaf
+  wires that now ran from the header clock gate's leaves beside the
+  merger to the two moved registers;
+- grid, and with it IR: the 32 supply pins of the revision unit's 16 tie
+  cells were on no net. They are dont_touch from the floorplan on, before
+  its tie repair, and ``global_connect`` passes over dont_touch cells;
+  the pins stand on the rails, so LVS passed.
+
+Its figures were not kept in ``signoff.csv``. Fixes (``42d0455``): a moved
+register gets ``sg13g2_buf_8`` clock buffers from its leaf's driver, one
+every 500 um of the way (no register behind the header gate's enables
+stands within 691 um of ``hdr_word1[0]_reg``'s new place, so no nearer
+leaf could take it); and the final stage joins the supply pins of
+dont_touch cells to the supply nets (16 cells at the top, none in the
+slice).
+
+Second trial (``eighth-build-top-patch-2``), again from the ECO database:
+round 1 (1,223 s) did as before, with two clock buffers for
+``hdr_word1[0]_reg`` and three for ``hdr_word0[14]_reg``, and no longer
+buffered the gates beside which the registers went (eight slow drivers);
+round 2 (1,198 s) sized four drivers within the capacitance margin;
+round 3 found nothing. The slice's rounds and final stage again wrote its
+views unchanged. The flow's final timing at the slow corner, test ports
+free: setup -0.031 ns, again only on ``scan_en`` to ``u_cell_leaf12``'s
+``SCE``, which neither sign-off mode has (``scan_en`` is held low in
+function and high in shift); worst register path ``hdr_word0[12]_reg``
++0.02 ns; hold +0.154 ns, and +0.012 ns at the fast corner. The spare
+check passes on its final database and netlist. ``excerpts/release_2.0/bsa_top_patch_timing.txt``
+holds the timing summary and the patch rounds' report;
+``bsa_top_release_2.0.png`` is this routed top.
+
+The project's checks on the second trial (``make check-own`` and the
+slice budgets, on the sign-off exports of ``slice-signoff-2.0-3`` and
+``top-record-2.0-2``):
+
+- flat timing at three corners in both modes passes: setup +0.016 ns
+  (function, slow), hold +0.023 ns (fast);
+- the flat clock report **fails skew at the slow corner: 0.903 ns against
+  at most 0.6 ns**, between ``hdr_word0[14]_reg/CLK`` (latest, 4.270 ns)
+  and ``u_merger.fifos[2].u_fifo.read_select[3]_reg/CLK`` (earliest,
+  3.140 ns); insertion 4.270 ns at most 5.1 ns passes, and the fast
+  corner passes (skew 0.365 ns, insertion 1.796 ns). The two moved
+  registers' clock buffers and leaf wires add about 1 ns to their
+  insertion (4.270 and 4.064 ns, against 3.28 ns for the header gate's
+  other registers). A probe, the same report run with those two sinks
+  left out (not a project check), still gives 0.615 ns, between slice 2's
+  ``u_bank0.u_memory_a.write_addr[5]_reg`` (3.883 ns) and the same merger
+  register: the eighth build's tree itself is 15 ps over the skew limit,
+  against 0.497 ns at release 1.1;
+- hold buffers (slice 2.47%, top 0.87% of cell area), TopMetal2 spacing,
+  scan shift through all 12 chains with the spares in, utilization
+  (slice 52.5%, top 52.9%), the four-state reset on the RTL and on both
+  final netlists, and the spare check on every stage of both levels
+  (worst 136.0 um at the top) pass;
+- the slice budgets in the assembled design pass at both corners and
+  modes, least margin 0.001 ns (slice 0's ``scan_out[0]`` output delay).
+
+So the second trial trades the parser's setup misses for a clock skew
+miss, and the tree was already over the limit. Open for the next build:
+the top's clock tree balanced again within 0.6 ns (the merger's FIFO
+registers are the earliest sinks, slice 2's bank 0 the latest), and the
+far registers of the parser brought near their logic by placement rather
+than by the patch stage's move, whose clock buffers cost about 1 ns of
+insertion.

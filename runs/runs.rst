@@ -810,3 +810,33 @@ the stage that measures them has run.
      - 0
      - --
      - Release 2.0
+   * - eighth-build-top-patch
+     - bsa_top
+     - eighth-build-top's ECO database through the patch stage of 1b647e3 (make bsa_top-final bsa_top-views; round 1 1,295 s): hold27772 moved off the DEF_STATE select trunk in front of 8 A_BM inputs of u_def_lo, hdr_word1[0]_reg and hdr_word0[14]_reg placed beside their gates without their wire-buffer strings, 10 slow drivers buffered; round 2 sized 4 drivers, round 3 found none; flow final setup -0.023 ns only on scan_en to a clock gate's SCE, a path no sign-off mode has, worst register path +0.02 ns; spare check passing
+     - -0.023
+     - -0.023
+     - +0.010 (fast)
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - top-record-2.0-1
+     - bsa_top
+     - signoff run --record on eighth-build-top-patch: SIGNOFF FAIL, 25 passed; slack and electrical failing only on their pending rows (setup +0.021 ns, hold +0.040 ns); clocks failing on 394 ps clock slew at the typical corner (limit 150 ps) at the two moved registers, 12 of 7,422 clock pins; grid failing and ir in error on the revision unit's 16 tie cells, whose supply pins were on no net; its figures not kept in runs/signoff.csv
+     - +0.021
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 760,569
+     - Release 2.0
+   * - eighth-build-top-patch-2
+     - bsa_top
+     - eighth-build-top's ECO database through the patch stage of 42d0455 (clock buffers every 500 um to a moved register, supply pins of dont_touch cells joined at the final stage): round 1 1,223 s, round 2 1,198 s (four drivers sized), round 3 none; flow final setup -0.031 ns only on scan_en to a clock gate's SCE, worst register path +0.02 ns, fast hold +0.012 ns
+     - -0.031
+     - -0.031
+     - +0.012 (fast)
+     - 0
+     - 0
+     - --
+     - Release 2.0
