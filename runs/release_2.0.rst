@@ -444,6 +444,15 @@ slice budgets, on the sign-off exports of ``slice-signoff-2.0-3`` and
 - the slice budgets in the assembled design pass at both corners and
   modes, least margin 0.001 ns (slice 0's ``scan_out[0]`` output delay).
 
+The antenna probe (``make antenna-probe``, the kit's deck made stricter,
+beside the sign-off command's passing antenna check) on this top's GDS
+first stopped on two ``Ant.b_Metal2`` markers, a category its reader did
+not know; with Metal2 added to the reader it reads 52 markers, 4 over a
+ratio of 220 at each layer from Metal3 up, worst 362.4 at (1131.15,
+663.56) um in the top's logic, against 2 over 220 (worst 242.2) on
+release 1.1's GDS (``excerpts/release_2.0/bsa_top_patch2_antenna_probe.txt``).
+Its cause is not yet read.
+
 So the second trial trades the parser's setup misses for a clock skew
 miss, and the tree was already over the limit. Open for the next build:
 the top's clock tree balanced again within 0.6 ns (the merger's FIFO

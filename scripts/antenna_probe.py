@@ -4,6 +4,7 @@ import xml.etree.ElementTree as ElementTree
 
 # cumulative ratio that each category of the kit's deck reports
 ratio_key = {
+    "Metal2": "sum_m1_m2",
     "Metal3": "sum_m1_m3",
     "Metal4": "sum_m1_m4",
     "Metal5": "sum_m1_m5",
