@@ -418,6 +418,18 @@ check passes on its final database and netlist. ``excerpts/release_2.0/bsa_top_p
 holds the timing summary and the patch rounds' report;
 ``bsa_top_release_2.0.png`` is this routed top.
 
+Its sign-off run with ``--record`` (``top-record-2.0-2``, 12 jobs, about
+1 h 35 min, the routing check alone 5,191 s) gave SIGNOFF FAIL with 28
+checks passed: slack and electrical failed only on their pending rows,
+which were removed while it ran (``d9fed04``); clocks, grid and IR
+passed. Setup +0.016 ns (function, slow), hold +0.023 ns (fast), 156.74
+mW, cell area 760,658 um2; its 16 figures are the top's record in
+``signoff.csv``. A run of those two checks alone with the rows removed
+(``top-check-2.0-3``) passed both. ``excerpts/release_2.0/bsa_top_signoff.txt``,
+``bsa_top_worst_paths.txt``, ``bsa_top_clock.txt`` and
+``bsa_top_congestion.txt`` are those of ``top-record-2.0-2``. A top
+rebuilt for the clock skew below needs a recording run of its own.
+
 The project's checks on the second trial (``make check-own`` and the
 slice budgets, on the sign-off exports of ``slice-signoff-2.0-3`` and
 ``top-record-2.0-2``):

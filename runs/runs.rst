@@ -840,3 +840,33 @@ the stage that measures them has run.
      - 0
      - --
      - Release 2.0
+   * - top-record-2.0-2
+     - bsa_top
+     - signoff run --record on eighth-build-top-patch-2 (-j 12, about 1 h 35 min, routing check 5,191 s): SIGNOFF FAIL, 28 passed, slack and electrical failing only on their pending rows, removed while it ran (d9fed04); clocks, grid and ir pass; 156.74 mW; the 16 figures it wrote are the top's record in runs/signoff.csv
+     - +0.016
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 760,658
+     - Release 2.0
+   * - top-check-2.0-3
+     - bsa_top
+     - signoff run --only slack,electrical on eighth-build-top-patch-2 with the rows removed (--out build/signoff_top_check): both pass, SIGNOFF PARTIAL
+     - +0.016
+     - 0
+     - +0.023
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - check-own-2.0-1
+     - both
+     - make check-own, make slice-budgets check-slice-budgets and make antenna-probe on eighth-build-top-patch-2 and the eighth build's slice: flat clock skew at the slow corner 0.903 ns against 0.6 ns (FAIL; 0.615 ns in a probe without the two moved registers); flat timing, hold buffers, TopMetal2, scan shift, utilization, four-state reset, spare check and slice budgets pass; antenna probe worst 362.4 (4 over 220 per layer)
+     - +0.016 (flat)
+     - 0
+     - +0.023 (flat)
+     - --
+     - --
+     - --
+     - Release 2.0

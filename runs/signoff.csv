@@ -15,22 +15,22 @@ bsa_slice,setup_slack_ns,0.110198
 bsa_slice,synth_cells,10303
 bsa_slice,timed_endpoints,15025
 bsa_slice,wire_length_um,906466
-bsa_top,bench_cycles,12031
+bsa_top,bench_cycles,12061
 bsa_top,bench_dropped_pulses,0
 bsa_top,bench_frame_cycles,256
-bsa_top,cell_area_um2,733248
+bsa_top,cell_area_um2,760658
 bsa_top,core_area_um2,4.55775e+06
 bsa_top,die_area_um2,4.59433e+06
 bsa_top,excepted_endpoints,9588
 bsa_top,exceptions,16
-bsa_top,hold_slack_ns,0.040177
+bsa_top,hold_slack_ns,0.023204
 bsa_top,max_delays_ns,7.353
 bsa_top,period_ns,7.353
-bsa_top,power_mw,154.726
-bsa_top,setup_slack_ns,0.067907
-bsa_top,synth_cells,20168
-bsa_top,timed_endpoints,43539
-bsa_top,wire_length_um,3.12888e+06
+bsa_top,power_mw,156.742
+bsa_top,setup_slack_ns,0.015618
+bsa_top,synth_cells,20598
+bsa_top,timed_endpoints,43793
+bsa_top,wire_length_um,3.36181e+06
 bsa_top_def_state,bench_cycles,12061
 bsa_top_def_state,bench_dropped_pulses,0
 bsa_top_def_state,bench_frame_cycles,256

@@ -34,9 +34,9 @@ constraints and routing layers are those of release 1.0. A spare check
 chain connections and the 150 um distance of the spares, and the
 revision unit, to every stage database and to the final netlists.
 
-Release 2.0 is not signed off yet. The rebuild of both levels from the
-new sources, its recording runs and the release run are open
-(section *Closed and open*).
+Release 2.0 is not signed off yet. The slice is closed and recorded; the
+top's latest build and the release run are open (section *Closed and
+open*).
 
 ## Release 1.1
 
@@ -77,13 +77,21 @@ folder must stand beside the clone for the lock check. A fresh clone of
 
 The table gives release 1.1, the last signed-off release, at commit
 `57758dc`. Release 2.0's figures so far are in `runs/release_2.0.rst`
-(eighth build): the slice has **SIGNOFF PASS** from the sign-off command
-(`slice-signoff-2.0-3`, 30 checks with record; setup +0.110 ns, hold
-+0.024 ns, 31.23 mW) after its recording run `slice-record-2.0-2`, whose
-figures stand in `runs/signoff.csv`; the top misses setup by 0.801 ns in
-the flow and has had no sign-off run. The spare check passes on every
-stage of both levels (worst 136.0 um of 150 um at the top, 135.9 um in
-the slice).
+(sections *Eighth build* and *Patch stage at the causes*): the slice has
+**SIGNOFF PASS** from the sign-off command (`slice-signoff-2.0-3`, 30
+checks with record; setup +0.110 ns, hold +0.024 ns, 31.23 mW) after its
+recording run `slice-record-2.0-2`, whose figures stand in
+`runs/signoff.csv`. The top's latest build, `eighth-build-top-patch-2`
+(flow of `42d0455`), passed 28 checks in its recording run
+`top-record-2.0-2` (setup +0.016 ns, hold +0.023 ns, 156.74 mW), failing
+only slack and electrical on their stale pending rows, which a run of
+those two checks alone then passed (`top-check-2.0-3`); its figures now
+stand in `runs/signoff.csv`. Of the project's checks on it, all pass but
+the flat
+clock skew at the slow corner (0.903 ns against 0.6 ns; flat setup
++0.016 ns, hold +0.023 ns). The spare check passes on every stage of
+both levels (worst 136.0 um of 150 um at the top, 135.9 um in the
+slice).
 
 Release 1.1, on the ECO layout (`def-state-3`, equal to `def-state-2`)
 with the slice of release 1.0, from the release run at `57758dc`. The
@@ -141,21 +149,33 @@ recording run committed (not yet at release).
 
 Open:
 
-- release 2.0's top: the eighth build's top (`eighth-build-top`) ends
-  at setup -0.801 ns at the slow corner in the flow, on `reg_rdata`, the
-  register port's read data, which now also selects the 32 `DEF_STATE`
-  words; the worst path carries a 0.93 ns hold cell on the trunk of its
-  select's fanout tree and a capture clock 0.35 ns early, and 12 fanout
-  buffers stand over the fanout limit of 8 (`runs/release_2.0.rst`,
-  section *Eighth build*); both misses are listed in `signoff/pending`
-  with their figures. The top is to be rebuilt with those fixed,
-  then recorded (`signoff run --record`, committed) and both levels
-  released by one `make signoff` from a clean clone with the lock beside
-  it. The slice is closed and recorded; the patch stage now runs in up
-  to three rounds, which closed the slice's electrical misses at bank 0's
-  strip mouth.
-- `make check-own`, the slice budgets, the hand-off with the spare maps
-  and the slice cover have not been run on a release 2.0 layout.
+- release 2.0's top. The eighth build's misses were fixed at their
+  causes in the patch stage (`runs/release_2.0.rst`, section *Patch stage
+  at the causes*): the ECO's 0.93 ns hold cell on the `DEF_STATE`
+  select's trunk moved to the memory inputs that need it, two parser
+  registers placed 705 and 1,130 um from their logic moved beside it,
+  and slow drivers on failing paths buffered. The sign-off command's
+  slack and electrical checks now pass (their pending rows are removed;
+  its fanout count leaves antenna diodes out, which the flow's 12
+  "over 8" figures had counted). Still open: the project's flat clock
+  report fails skew at the slow corner, 0.903 ns against at most 0.6 ns.
+  The moved registers' clock buffers add about 1 ns to their insertion,
+  and without those two sinks a probe still reads 0.615 ns (slice 2's
+  bank 0 against the merger's FIFO registers), so the top's clock tree
+  must be balanced again and the far registers brought near their logic
+  by placement; that is a rebuild of the top from its tree stage or
+  placement (about 5 h 30 min).
+- the release run. From a clean clone the top now takes about 5 h 30 min
+  to build (detailed route 2 h 2 min and ECO 2 h 31 min on the eighth
+  build, against 69 and 92 minutes at release 1.1) and its sign-off run
+  about 1 h 40 min, so one `make signoff` is expected near 7 h 30 min:
+  it fits an 8-hour session only when started first, and the top's
+  rebuild above must land in a session before it.
+- `make handoff`, the hand-off read-back and the slice cover have not
+  been run on a release 2.0 layout. The antenna probe on the latest top
+  reads 4 markers over 220 at each layer from Metal3 up, worst 362.4 in
+  the top's logic, against 2 (worst 242.2) on release 1.1's GDS; its
+  cause is not yet read (`runs/excerpts/release_2.0/bsa_top_patch2_antenna_probe.txt`).
 - as at release 1.0, each in `signoff/pending` with its figure and cause,
   neither a check of the sign-off command nor a target of the
   requirements: the read-back of the top's hand-off Liberty on
@@ -165,9 +185,6 @@ Open:
   GDS shows unchanged (`runs/excerpts/bsa_top_def_state_antenna_probe.txt`,
   `runs/antenna_trial.rst`). Both are of release 1.0's and 1.1's layouts
   and are to be measured again on release 2.0's.
-- release 1.1's run took 6 h 3 min; release 2.0's, without the ECO, is
-  expected near release 1.0's 4 h 52 min, so it fits a session when it is
-  started first.
 
 Every metal layer is under the kit's density minimums, since the block is
 delivered unfilled for chip-level fill: on the ECO's GDS Metal2 reads
