@@ -158,7 +158,8 @@ Open:
   slack and electrical checks now pass (their pending rows are removed;
   its fanout count leaves antenna diodes out, which the flow's 12
   "over 8" figures had counted). Still open: the project's flat clock
-  report fails skew at the slow corner, 0.903 ns against at most 0.6 ns.
+  report fails skew at the slow corner, 0.903 ns against at most 0.6 ns
+  (row `check-clock-report` in `signoff/pending`).
   The moved registers' clock buffers add about 1 ns to their insertion,
   and without those two sinks a probe still reads 0.615 ns (slice 2's
   bank 0 against the merger's FIFO registers), so the top's clock tree
@@ -176,6 +177,7 @@ Open:
   reads 4 markers over 220 at each layer from Metal3 up, worst 362.4 in
   the top's logic, against 2 (worst 242.2) on release 1.1's GDS; its
   cause is not yet read (`runs/excerpts/release_2.0/bsa_top_patch2_antenna_probe.txt`).
+- `tb/pending` does not exist: no bench miss is open.
 - as at release 1.0, each in `signoff/pending` with its figure and cause,
   neither a check of the sign-off command nor a target of the
   requirements: the read-back of the top's hand-off Liberty on
