@@ -255,6 +255,28 @@ specification*, section *RTL freeze*, asks for.
        ``registers`` run's check of the three ``ID`` fields; ``make
        check-spares`` (the revision unit's cells and the value that they
        read)
+   * - C3
+     - Reasoning on the reset tree: a core reset that falls shortly
+       before the edge at which the definition memories sample a write
+       clears ``memory_address_q``, ``reg_addr`` and ``reg_wdata`` over
+       their own branches of the reset tree, in no fixed order. Cleared
+       ahead of the edge while ``A_MEN`` and ``A_WEN`` are still sampled
+       high, they make the memories write 0 under the word-0 mask at a
+       row whose address bits are partly cleared (another definition or
+       the other set). A zero-delay simulation clears every flop at once
+       and shows nothing.
+     - serious
+     - ``memory_address_q`` in ``bsa_matcher`` and ``reg_addr`` and
+       ``reg_wdata`` in ``bsa_bridge_core`` lose their asynchronous
+       reset, so a reset can only drop the enables. The bank memories'
+       write registers keep theirs (*Huia-BSA specification*, section
+       *Memories*, gives the reason).
+     - an assertion in ``bsa_top``, compiled for simulation only, that the
+       definition memories' address, data and mask pins keep their values
+       while ``core_rst_n`` is low, active in every bench run; the
+       ``reset_core`` run's resets during ``DEF_SHADOW`` writes. On the
+       RTL before the change the assertion fails in ``reset_core`` and
+       ``reset_both``. The function checks of the top pass after it.
 
 Release 1.1: definition state read-back
 ---------------------------------------

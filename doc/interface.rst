@@ -486,9 +486,11 @@ order is free and both outcomes are correct.
    a swap request while one is pending, up to  The two requests give one swap.
    the cycle in which it takes effect
    a swap and the delivery of a pulse          They never meet, because a swap waits for the pulse.
-   a definition write and ``core_rst_n``       The word may keep its old value, take the new one or be
-                                               corrupted. It must be written again before its set is
-                                               made active.
+   a definition write and ``core_rst_n``       The definition that the write names, in the set that it
+                                               names, may keep its old words, take the new word or be
+                                               corrupted. Every other definition and the other set keep
+                                               their contents. All four words of the definition must be
+                                               written again before its set is made active.
    ==========================================  ==========================================================
 
 .. table:: Sample window, counts and drain
@@ -546,7 +548,7 @@ order is free and both outcomes are correct.
    assertion of ``core_rst_n``                 which case OKAY with the value read before the reset. A
                                                write that ends with ERROR may or may not have taken
                                                effect, and the reset clears every register it could have
-                                               changed, a definition word excepted.
+                                               changed, a definition excepted.
    an access cut short by ``hresetn``          It may or may not take effect. A request that the core
                                                domain has taken is carried out, and no acknowledge is
                                                sent for it.

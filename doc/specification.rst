@@ -325,6 +325,24 @@ Each macro sits behind a wrapper that ties the BIST inputs to 0 and
 ``A_DLY`` and ``B_DLY`` to 1, and gates the memory enables with ``scan_en``,
 so nothing is read or written during shift.
 
+``core_rst_n`` is asserted asynchronously, so its clear reaches the
+registers in front of a memory in no fixed order and can fall inside the
+setup window of an edge at which a write is sampled. The registers that
+drive the definition memories' address, data and mask pins therefore
+have no reset: the matcher's ``memory_address_q`` and the bridge's
+``reg_addr`` and ``reg_wdata``, from which the word mask is decoded. Each
+is loaded with every access before the memories sample it. A reset can
+then only drop ``A_MEN`` and ``A_WEN``, which leaves the row being written
+(one definition of one set) undefined and every other row unchanged.
+
+The read ports change no contents. The bank memories' write registers
+keep their reset, because a write
+that a reset moves or clears harms nothing that *Huia-BSA interface*
+promises. A core reset clears the pulse counts, halves and waiting
+groups, so every average starts again, and the first pulse of an
+average writes each of its words without reading them. No update or
+drain reads a bank word before it has been written after the reset.
+
 At the slow corner the read path has 7.353 ns less 5.34 ns clock to
 output (at 0.19 ns clock slew) derated by 5% (5.61 ns), less 0.22 ns
 uncertainty and about 0.3 ns scan-flop setup, so about 1.2 ns remains.
@@ -411,7 +429,7 @@ Release 1.1 left ``rtl/`` as frozen, so that release 1.0 still built
 from it, and made its change to ``bsa_registers`` and ``bsa_top`` as a
 patch that the build applied to a copy.
 
-Release 2.0 changes ``rtl/`` under the rule above, for two reasons.
+Release 2.0 changes ``rtl/`` under the rule above, for three reasons.
 First, release 2.0 is the next base-layer revision, at which a function
 first made as an ECO is folded into the sources. ``bsa_registers`` and
 ``bsa_top`` therefore hold release 1.1's ``DEF_STATE`` read-back (section
@@ -420,8 +438,16 @@ sign-off configuration leave the build. Second, the metal revision byte
 of ``ID`` comes from the revision unit (section *Revision unit*) instead
 of a constant, so that a change made in the metal layers alone can set
 it. ``ID`` reads 4253_4201. The change is entry C2 of *Design review*,
-section *Changes after RTL freeze*. Nothing else in ``rtl/`` changes, and
-the outline stays as frozen.
+section *Changes after RTL freeze*.
+
+Third, release 2.0 takes the reset off the registers in
+front of the definition memories' address, data and mask pins (section
+*Memories*). A core reset that met a definition write could otherwise
+clear those pins before the edge at which the write was sampled, and
+write cleared data into another definition or the other set. The
+change is entry C3 of *Design review*, section *Changes after RTL
+freeze*. Nothing else in ``rtl/`` changes, and the outline stays as
+frozen.
 
 Release 1.0 closed the top's setup by +0.068 ns on the drain sequencer's
 path from ``pick_valid`` to ``higher[31]``, 2.5 ns of it in a five-buffer

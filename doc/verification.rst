@@ -99,8 +99,10 @@ lines.
    * - ``reset_core``
      - ``core_rst_n`` alone for 80 ns in each of 14 ``hclk`` cycles of a
        register handshake, with an access in the first cycle after it,
-       accesses during the reset, a reset in mid-drain, and the block run in
-       ``test_mode`` with the synchronizers bypassed
+       13 resets stepped across the cycle in which a ``DEF_SHADOW`` write
+       reaches the memories, accesses during the reset, a reset in
+       mid-drain, and the block run in ``test_mode`` with the
+       synchronizers bypassed
      - 22
      - 129
      - 13,323
@@ -320,6 +322,8 @@ many groups dropped or averages abandoned in    ``drain_hold``, ``swap``
 one cycle
 access meeting ``core_rst_n``, access during    ``reset_core``
 and after the reset, group cut short
+definition write meeting ``core_rst_n``         ``reset_core``, ``reset_both`` (assertion on the
+                                                definition memories' pins)
 access cut short by ``hresetn``, access in the  ``reset_fabric``
 first cycle after it
 ``hresetn`` while a definition access waits     ``fabric_collisions``
@@ -345,8 +349,16 @@ watched the design's internal signals, which the runs cannot do.
 
 No run reaches these, and they are unchecked by simulation: inputs in the
 first cycles after ``core_rst_n`` rises (the bench holds them idle for
-eight cycles), and a definition write torn by ``core_rst_n``
-(``reset_core`` writes the value the word already holds).
+eight cycles), and the contents of a definition whose write is torn by
+``core_rst_n`` (``reset_core`` writes the value that the word already
+holds). A zero-delay simulation cannot show the race between the reset
+and the write either. What it can judge is the mechanism: an assertion
+in ``bsa_top``, compiled for simulation only, requires the definition
+memories' address, data and mask pins to keep their values from the
+fall of ``core_rst_n`` to its release, so a reset can only drop the
+enables. It holds in every run and fails in ``reset_core`` and
+``reset_both`` on RTL whose registers in front of those pins have a
+reset.
 
 
 Model and RTL
@@ -466,7 +478,7 @@ run                     frames  groups  cycles
 ``drain_hold``          24      180     12,851
 ``forwarding``          42      40      26,430
 ``frame_errors``        6       33      6,237
-``reset_core``          26      162     16,600
+``reset_core``          26      162     17,369
 ``reset_fabric``        22      131     8,771
 ``reset_both``          20      139     11,875
 ``registers``           257     975     83,973

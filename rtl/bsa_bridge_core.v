@@ -92,10 +92,16 @@ module bsa_bridge_core (
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             reg_write <= 1'b0;
-            reg_addr <= 12'd0;
-            reg_wdata <= 32'd0;
         end else if (state == IDLE && core_ready && req_sync) begin
             reg_write <= req_write;
+        end
+    end
+
+    // address and data have no reset, so that a reset never changes the
+    // definition memories' mask and data pins while a write may still be
+    // sampled; both are loaded with every request before they are used
+    always @(posedge core_clk) begin
+        if (state == IDLE && core_ready && req_sync) begin
             reg_addr <= req_addr;
             reg_wdata <= req_wdata;
         end

@@ -81,17 +81,22 @@ module bsa_matcher (
         if (!rst_n) begin
             memory_enable_q <= 1'b0;
             memory_write_q <= 1'b0;
-            memory_address_q <= 6'd0;
             reading <= 1'b0;
         end else begin
             memory_enable_q <= match_issue | access_issue;
             memory_write_q <= access_issue & definition_write;
             reading <= match_issue;
-            if (match_issue) begin
-                memory_address_q <= {active_set_q, next_index};
-            end else if (access_issue) begin
-                memory_address_q <= {access_set, definition_index};
-            end
+        end
+    end
+
+    // the address has no reset, so that a reset can only drop the
+    // enables and never moves a write to another row; it is loaded with
+    // every access before the memory reads it
+    always @(posedge clk) begin
+        if (match_issue) begin
+            memory_address_q <= {active_set_q, next_index};
+        end else if (access_issue) begin
+            memory_address_q <= {access_set, definition_index};
         end
     end
 

@@ -462,4 +462,24 @@ module bsa_top (
         .revision(metal_revision)
     );
 
+`ifdef FUNCTIONAL
+    // a core reset leaves the definition memories' address, data and mask
+    // pins as they were, so that it can drop a write but never move one
+    reg [197:0] definition_pins_at_reset;
+    reg         definition_pins_taken = 1'b0;
+
+    always @(negedge core_rst_n) begin
+        definition_pins_at_reset = {memory_address, memory_write_data, low_mask, high_mask};
+        definition_pins_taken = 1'b1;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n && definition_pins_taken) begin
+            assert ({memory_address, memory_write_data, low_mask, high_mask} === definition_pins_at_reset)
+            else $error("definition memory address, data or mask pins moved after core_rst_n fell: address %h, was %h",
+                        memory_address, definition_pins_at_reset[197:192]);
+        end
+    end
+`endif
+
 endmodule

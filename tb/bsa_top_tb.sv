@@ -1313,6 +1313,26 @@ class bsa_bench;
       check_read(ADDRESS_COUNTERS + 4 * FRAMES_GOOD);
     end
 
+    // reset while a definition write is sampled. A write reaches the
+    // memories 58 to 72 ns after its address phase, and steps of 2 ns are
+    // shorter than the cycle in which the enables are high. Word 3 holds the
+    // enable bit, so its data is never 0.
+    for (int step = 0; step < 13; step++) begin
+      bit [31:0] mask;
+      address = ADDRESS_DEF_SHADOW + 12'(16 * ($urandom % DEFS) + 12);
+      expected_read(address, expected, mask);
+      fork
+        bus_transfer(1'b1, address, expected, 3'd2, NONSEQ, 1'b1, 1'b0, response);
+        begin
+          @(negedge pins.hclk);
+          @(posedge pins.hclk);
+          #(50.0 + 2.0 * step);
+          core_reset(RESET_LENGTH);
+        end
+      join
+      wait_port(40);
+    end
+
     // every access ends with ERROR while the core domain is in reset
     @(negedge pins.hclk);
     core_reset_assert();
