@@ -207,7 +207,8 @@ The top keeps at most one waiting group per definition. When a
 definition closes again while its older group is still waiting, the
 older group is dropped, counted in ``GROUPS_DROPPED``, and the newer one
 waits in its place. The overrun flag of the definition is then set and
-goes out with its next drained group.
+goes out in the header of the next group of that definition that is
+commanded.
 
 A waiting group is commanded to the slices when no earlier group is
 still being read out of a slice. Waiting groups are commanded in
@@ -231,9 +232,8 @@ record   content
 
 The group sequence number is 0 for the first group drained after reset
 and counts up by one for each group, wrapping at 2^32. The overrun flag
-is set when at least one older group of this definition was dropped
-since the last group of this definition was drained, and is cleared by
-sending it.
+is set when at least one group of this definition was dropped since its
+previous group was commanded, and is cleared by commanding it.
 
 The stream follows the valid/ready rules of AXI4-Stream: a record moves
 on an edge at which ``drn_valid`` and ``drn_ready`` are both sampled high,
@@ -243,7 +243,14 @@ moved. ``drn_last`` marks the final record of a group. With
 ``drn_ready`` held high the records of a group leave on consecutive
 cycles, and waiting groups follow one another without a gap once the
 pulse that closed them has finished its updates in the slices. A group
-whose definition the slices are still updating waits for that.
+whose definition the slices are still updating waits for that. Its first
+record can leave 4k + 26 ``core_clk`` cycles after the delivery of the
+pulse that closed it, where k is the number of definitions up to and
+including its own that the pulse matched, plus up to 4 cycles for each
+other group that the slices read out meanwhile. Every group of a pulse
+that matched m definitions can therefore leave 4m + 26 + 4g cycles after
+its delivery, where g is the number of such groups (at most five in
+simulation).
 
 With ``drn_ready`` held high, 32 definitions closing on one pulse take
 32 x 34 = 1,088 cycles. At the maximum frame rate of one frame every 256
@@ -260,12 +267,16 @@ The register port is an AHB-Lite slave on ``hclk``. Only word transfers
 ``hsel``, ``hready`` and ``htrans[1]`` are sampled high. ``IDLE`` and
 ``BUSY`` transfers get a zero-wait OKAY response.
 
-``BRIDGE`` lives in the fabric domain and is read with no wait state. The
-other registers live in the core domain, and each access to them is
-passed there with a request and acknowledge handshake. Depending on the
-phase of the two clocks, an access to a core register takes 7 to 9 wait
-states and a definition access 10 to 12, plus up to 32 ``core_clk``
-cycles while a frame is being matched. ERROR responses take the two
+``BRIDGE`` lives in the fabric domain and is read with no wait state, or
+up to two just after ``hresetn`` (section *Resets*). The other registers
+live in the core domain, and each access to them is passed there with a
+request and acknowledge handshake. Depending on the phase of the two
+clocks, an access to a core register takes 7 to 9 wait states and a
+definition access 10 to 12, plus up to 32 ``core_clk`` cycles while a
+frame is being matched. An access whose address phase ends at the edge
+at which the previous access through the handshake ends, or at the next
+edge, can take up to two more, because its request waits until the
+previous acknowledge has fallen. ERROR responses take the two
 cycles that AHB-Lite defines: ``hreadyout`` low with ``hresp`` high, then
 ``hreadyout`` and ``hresp`` high.
 
@@ -352,12 +363,15 @@ These accesses end with ERROR as well:
 * any access that has waited ``TIMEOUT`` wait states without an
   acknowledge, for example because ``core_clk`` has stopped.
   ``BRIDGE.timed_out`` is then set, and every later access except a read
-  of ``BRIDGE`` ends with ERROR until ``core_clk`` is seen running again
-  with the handshake idle, or ``hresetn`` is asserted. ``BRIDGE.timed_out``
+  of ``BRIDGE`` ends with ERROR until ``core_clk`` runs again with the
+  core domain out of reset and the handshake idle, which the port sees
+  within 16 ``core_clk`` cycles and four ``hclk`` cycles (two changes of
+  the heartbeat), or ``hresetn`` is asserted. ``BRIDGE.timed_out``
   reads 0 again once that state is left.
 
 An access that the port can refuse by itself gets the two ERROR cycles
-right after its address phase: a transfer that is not a word transfer, a
+right after its address phase, or up to two cycles later just after
+``hresetn`` (section *Resets*): a transfer that is not a word transfer, a
 write to ``BRIDGE``, and any access while the port sees the core domain in
 reset or is timed out. The other ERROR responses come back through the
 handshake.
@@ -385,13 +399,20 @@ The core domain leaves reset at the second ``core_clk`` edge after
 edge. Timing words and beats are taken from the next edge on, and those
 sampled before it are ignored. The register port sees the core domain
 ready three ``core_clk`` edges and two ``hclk`` edges later, and serves
-every access whose address phase ends after that.
+every access whose address phase ends after that. An access whose address
+phase ends at the first or second ``hclk`` edge after ``hresetn`` rises is
+decided at the third, so it is served if the port has seen the core
+domain ready by then, even when its address phase ended before that
+moment.
 
 A reset of the fabric domain alone returns the AHB side of the register
 port to idle with ``hreadyout`` high and ``hresp`` OKAY. The core domain
-keeps receiving frames and draining groups. A transfer in the first cycle
-after ``hresetn`` rises is served normally, though it may take more wait
-states while the synchronizers fill and the handshake returns to idle.
+keeps receiving frames and draining groups. A transfer whose address
+phase ends at the first or second ``hclk`` edge after ``hresetn`` rises
+takes up to two more wait states, a ``BRIDGE`` read and the port's own
+refusals included. After ``hresetn``, and after the port leaves the
+timed-out state, an access through the handshake also waits until the
+core domain has finished an access that it took before.
 
 
 Scan and test

@@ -154,8 +154,11 @@ queue closes d and has not yet issued every update of d, so the
 forwarding covers every write of the closing pulse still in flight. A
 wait on any other pulse would stall the drain for up to 130 cycles a
 frame, and N = 5 would then drop groups. A group is
-CHANNELS / 2 reads per bank, and with 32 definitions matching a pulse's
-updates end within about 150 cycles.
+CHANNELS / 2 reads per bank. A pulse that matched m definitions issues
+its last update (edge R) 4m + 6 cycles after its delivery, and each
+group that a drain reads in the meantime delays it by up to four cycles.
+With 32 definitions matching and the five such groups seen at most in
+simulation, a pulse's updates are issued within 154 cycles.
 
 The two sample sets rely on the spacing of pulses. The acceptance rule
 puts accepted frames at least 256 cycles apart, so delivered pulses are
@@ -173,7 +176,7 @@ the command (definition, half) to all four slices once every slice has
 sent ``drain_last`` for the previous one. It keeps the header fields of
 up to two commanded groups for the merger. Each waiting group's entry
 holds its half, its length (the pulse count with the closing pulse
-added as the group closes, 9 bits) and its first pulse id, so that the
+added as the group closes, 9 bits) and the closing pulse's ID, so that the
 header takes the picked entry's fields as they are. Each slice streams its
 CHANNELS records into its own 8-entry FIFO at the top under credits.
 
@@ -336,9 +339,8 @@ then only drop ``A_MEN`` and ``A_WEN``, which leaves the row being written
 (one definition of one set) undefined and every other row unchanged.
 
 The read ports change no contents. The bank memories' write registers
-keep their reset, because a write
-that a reset moves or clears harms nothing that *Huia-BSA interface*
-promises. A core reset clears the pulse counts, halves and waiting
+keep their reset, because a write that a reset moves or clears harms
+nothing that *Huia-BSA interface* promises. A core reset clears the pulse counts, halves and waiting
 groups, so every average starts again, and the first pulse of an
 average writes each of its words without reading them. No update or
 drain reads a bank word before it has been written after the reset.
@@ -440,9 +442,8 @@ of a constant, so that a change made in the metal layers alone can set
 it. ``ID`` reads 4253_4201. The change is entry C2 of *Design review*,
 section *Changes after RTL freeze*.
 
-Third, release 2.0 takes the reset off the registers in
-front of the definition memories' address, data and mask pins (section
-*Memories*). A core reset that met a definition write could otherwise
+Third, release 2.0 takes the reset off the registers in front of the
+definition memories' address, data and mask pins (section *Memories*). A core reset that met a definition write could otherwise
 clear those pins before the edge at which the write was sampled, and
 write cleared data into another definition or the other set. The
 change is entry C3 of *Design review*, section *Changes after RTL

@@ -51,7 +51,7 @@ module bsa_drain_sequencer #(
 
     // waiting group per definition: its half, its length (the pulse count
     // plus the closing pulse, added here so that the header's select holds
-    // no adder) and its first pulse id
+    // no adder) and the closing pulse's id
     genvar definition;
     generate
         for (definition = 0; definition < DEFS; definition = definition + 1) begin : entry_block
