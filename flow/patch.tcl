@@ -395,7 +395,7 @@ foreach line $moves {
     dict for {net pins} $groups {
         incr count
         insert_buffer -buffer_cell $ref -load_pins $pins \
-            -buffer_name patch_${round}_buffer_$count -net_name patch_${round}_net_$count
+            -buffer_name patch_${round}_hold_$count -net_name patch_${round}_net_$count
         puts $report "hold: $ref in front of [llength $pins] loads of $net"
     }
 }
@@ -440,13 +440,13 @@ foreach line $holds {
     lassign $line pin cell
     incr count
     insert_buffer -buffer_cell $cell -load_pins [find_pin $pin] \
-        -buffer_name patch_${round}_buffer_$count -net_name patch_${round}_net_$count
+        -buffer_name patch_${round}_hold_$count -net_name patch_${round}_net_$count
     puts $report "hold: $cell in front of $pin"
 }
 
 # insert_buffer may append to the names it is given
 foreach inst [$block getInsts] {
-    if {[string match patch_${round}_buffer_* [$inst getName]]} {
+    if {[regexp "^patch_${round}_(buffer|hold)_" [$inst getName]]} {
         lappend changed $inst
     }
 }

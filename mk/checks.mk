@@ -124,6 +124,9 @@ check-own-bad: $(CHECKS)/models/sg13g2_stdcell.v check-reset-x-bad check-spares-
 	! LEVEL=bsa_slice ODB=$(CHECK_DATABASES)/bsa_slice/$(CHECK_STAGE).odb CASE=tests/cases/hold_buffers_bad.tcl \
 		openroad -no_init -exit scripts/check_hold_buffers.tcl > $(CHECKS)/bad/hold_buffers.log 2>&1
 	grep -E "^bsa_slice .*FAIL" $(CHECKS)/bad/hold_buffers.log
+	! LEVEL=bsa_slice ODB=$(CHECK_DATABASES)/bsa_slice/$(CHECK_STAGE).odb CASE=tests/cases/hold_buffers_patch_bad.tcl \
+		openroad -no_init -exit scripts/check_hold_buffers.tcl > $(CHECKS)/bad/hold_buffers_patch.log 2>&1
+	grep -E "^bsa_slice .*FAIL" $(CHECKS)/bad/hold_buffers_patch.log
 	$(PYTHON_EXE) tests/cases/tm2_spacing_bad.py $(CHECKS)/bad/tm2_spacing.gds
 	! $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS)/bad/tm2_spacing.gds > $(CHECKS)/bad/tm2_spacing.log 2>&1
 	grep -B1 -E "^TM2.bR misses 1, FAIL" $(CHECKS)/bad/tm2_spacing.log
