@@ -1,6 +1,7 @@
 set start build/$::env(LEVEL)/place.odb
 set corners {slow fast}
 source flow/setup.tcl
+source flow/buffer_strings.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -455,6 +456,9 @@ if {$level eq "bsa_top"} {
 
 # setup, then hold at both corners with a small margin
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
+if {[remove_buffer_strings 8]} {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose

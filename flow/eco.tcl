@@ -2,6 +2,7 @@ set start build/$::env(LEVEL)/route.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/buffer_strings.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports
 source flow/eco_procs.tcl
@@ -126,6 +127,9 @@ foreach {line driver} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
+if {[remove_buffer_strings 8]} {
+    repair_timing -setup -setup_margin 0.4 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement -max_displacement {2000 400}
 

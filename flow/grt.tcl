@@ -2,6 +2,7 @@ set start build/$::env(LEVEL)/cts.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/buffer_strings.tcl
 set block [ord::get_db_block]
 
 # antenna diodes across the slice edge, ahead of routing. The slice abstract
@@ -78,6 +79,9 @@ report_tns -digits 3 >> $timing
 report_worst_slack -min -digits 3 >> $timing
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+if {[remove_buffer_strings 8]} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
