@@ -472,3 +472,68 @@ registers are the earliest sinks, slice 2's bank 0 the latest), and the
 far registers of the parser brought near their logic by placement rather
 than by the patch stage's move, whose clock buffers cost about 1 ns of
 insertion.
+
+
+Definition memory inputs at reset
+---------------------------------
+
+A core reset that met a definition write could clear
+``memory_address_q``, ``reg_addr`` and ``reg_wdata`` before the edge at
+which ``u_def_lo`` and ``u_def_hi`` sampled the write, while ``A_MEN``
+and ``A_WEN`` were still sampled high, and the memories then wrote 0 at
+a partly cleared row. The three registers now have no reset (``54e7e33``,
+entry C3 of *Design review*). A zero-delay simulation clears every flop
+in the same instant, so the bench cannot show the race itself. It judges
+the mechanism instead, with an assertion in ``bsa_top`` (simulation only)
+that the memories' address, data and mask pins keep their values while
+``core_rst_n`` is low, and ``reset_core`` adds 13 resets stepped 2 ns
+apart across the cycle in which a ``DEF_SHADOW`` write reaches the
+memories.
+
+.. table:: Function checks of the top (``excerpts/release_2.0/memory_reset_function.txt``)
+
+   ==========================================  ===================================================
+   RTL                                         result
+   ==========================================  ===================================================
+   registers with reset (copy of the tree)     bench 14 of 16: ``reset_core`` and ``reset_both``
+                                               fail the assertion ("address 00, was 34")
+   registers without reset                     lock, design 14 of 14, bench 16 of 16, coverage
+                                               98.7% of lines and 98.5% of branches, mutants pass
+   ==========================================  ===================================================
+
+The four-state reset simulation passes on the change, and still fails
+without resets (2,146 unknown outputs).
+
+The machine of this run came up with an empty build folder, so the slice
+was rebuilt from the committed flow (synthesis to views, 8 threads,
+about 27 minutes). Its sign-off run (``slice-signoff-2.0-4``) gave
+SIGNOFF PASS with 30 checks, and its record check found all 18 figures
+within their windows of ``slice-record-2.0-2`` (setup +0.110 ns, hold
++0.024 ns, 31.24 mW). The run cannot show that
+the slice's GDS equals the eighth build's byte for byte, since no
+checksum of that GDS was kept.
+
+The top's first run on the change (``ninth-build-top-1``) placed at
+52.8% with the spares at 2.64% of cell area, and its tree stage met
+setup. After global route and its repair, setup stood at -0.664 ns on
+one endpoint, ``u_drain_sequencer.pick_onehot[12]_reg/D``. The path
+runs through 40 single-load buffers, ``rebuffer27285`` to
+``rebuffer27246``, every one within about 50 um of the NAND3 that drives
+the string and the NOR3 that it feeds. The tree stage's setup repair
+had grown this side branch of the net one buffer at a time and was
+already in the tree stage's database.
+
+========================================  ==========  ==========
+tree stage's database (probe, 6 threads)  setup (ns)  endpoint
+========================================  ==========  ==========
+as written                                -0.547      -0.547
+string of 40 removed                      met         +0.77
+repaired again                            met         no new string, hold +0.044 ns
+========================================  ==========  ==========
+
+The flow now removes every string of eight or more single-load
+``rebuffer`` cells after the setup repair of the tree, global route and
+ECO stages, and repairs again (``32db17b``). None of the slice's
+databases holds a string of four or more, so its stages ran again to
+the same result. The top's run was stopped in detailed route and
+started again from its tree stage (``ninth-build-top``).

@@ -870,3 +870,73 @@ the stage that measures them has run.
      - --
      - --
      - Release 2.0
+   * - func-mem-reset-old
+     - bsa_top
+     - signoff run --only design,bench on a copy of the tree whose bsa_matcher.v and bsa_bridge_core.v keep the resets of the definition memories' address, data and mask registers, with the new assertion and bench: bench 14 of 16, reset_core and reset_both failing the assertion (address 00, was 34); the check is seen to fail
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - func-mem-reset-1
+     - bsa_top
+     - signoff run --only lock,design,bench,coverage,mutants on the change of 54e7e33: all pass, coverage 98.7% of lines and 98.5% of branches, mutants 90% and 80% by the design's own bench; four-state reset passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - slice-rebuild-2.0
+     - bsa_slice
+     - make bsa_slice-views from an empty build folder on a new machine (8 threads, about 27 min to views); flow final setup +0.110 ns, slow hold +0.141 ns, fast hold +0.014 ns, as the eighth build; its patch rounds insert no hold cell
+     - +0.110
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - slice-signoff-2.0-4
+     - bsa_slice
+     - signoff run on slice-rebuild-2.0 (-j 3): SIGNOFF PASS, 30 checks, record 18 of 18 figures within their windows; 31.24 mW
+     - +0.110
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - hold-check-2.0-1
+     - bsa_slice
+     - make check-hold-buffers with every hold cell counted by stage, on slice-rebuild-2.0: 410 cells (tree 389, global route 16, ECO 5, patch none), 2.47% of cell area, PASS; its bad input of patch-stage hold cells at 12% fails it (14.17%), which the check before the change passed (2.17%)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - ninth-build-top-1
+     - bsa_top
+     - make bsa_top-final bsa_top-views on the change of 54e7e33 (stopped in detailed route): placed 52.8%, tree stage setup met; global route setup -0.664 ns on u_drain_sequencer.pick_onehot[12]_reg/D through a string of 40 single-load rebuffer cells that the tree stage's repair had made
+     - -0.664
+     - -0.664
+     - +0.015
+     - 0
+     - --
+     - --
+     - Release 2.0
+   * - strings-probe-1
+     - bsa_top
+     - probe on ninth-build-top-1's tree stage database (6 threads): the string removed, setup from -0.547 ns to met (the endpoint +0.77 ns), the repair run again made no new string, hold +0.044 ns; the rule went into the flow (32db17b)
+     - met
+     - 0
+     - +0.044
+     - --
+     - --
+     - --
+     - Release 2.0
