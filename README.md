@@ -33,10 +33,14 @@ constraints and routing layers are those of release 1.0. A spare check
 (`make check-spares`) holds the count, mix, ties, open outputs, clock and
 chain connections and the 150 um distance of the spares, and the
 revision unit, to every stage database and to the final netlists.
+The registers in front of the definition memories' address, data and
+mask pins have no reset, so a core reset that meets a definition write
+can only drop the memories' enables (*Huia-BSA specification*, section
+*Memories*; *Design review*, entry C3).
 
 Release 2.0 is not signed off yet. The slice is closed and recorded; the
-top's latest build and the release run are open (section *Closed and
-open*).
+top's layout on the current RTL and the release run are open (section
+*Closed and open*).
 
 ## Release 1.1
 
@@ -81,15 +85,18 @@ The table gives release 1.1, the last signed-off release, at commit
 **SIGNOFF PASS** from the sign-off command (`slice-signoff-2.0-3`, 30
 checks with record; setup +0.110 ns, hold +0.024 ns, 31.23 mW) after its
 recording run `slice-record-2.0-2`, whose figures stand in
-`runs/signoff.csv`. The top's latest build, `eighth-build-top-patch-2`
-(flow of `42d0455`), passed 28 checks in its recording run
+`runs/signoff.csv`; rebuilt from the committed flow on a new machine, it
+passed again (`slice-signoff-2.0-4`, 30 checks, record 18 of 18 at
+`ea31dbd`). The top's last layout, `eighth-build-top-patch-2` (flow of
+`42d0455`, RTL before `54e7e33`), passed 28 checks in its recording run
 `top-record-2.0-2` (setup +0.016 ns, hold +0.023 ns, 156.74 mW), failing
 only slack and electrical on their stale pending rows, which a run of
 those two checks alone then passed (`top-check-2.0-3`); its figures now
 stand in `runs/signoff.csv`. Of the project's checks on it, all pass but
-the flat
-clock skew at the slow corner (0.903 ns against 0.6 ns; flat setup
-+0.016 ns, hold +0.023 ns). The spare check passes on every stage of
+the flat clock skew at the slow corner (0.903 ns against 0.6 ns; flat
+setup +0.016 ns, hold +0.023 ns). Its databases were lost with the
+machine, and its RTL is not the current one. The top on the current RTL
+(`ninth-build-top`) is being built. The spare check passes on every stage of
 both levels (worst 136.0 um of 150 um at the top, 135.9 um in the
 slice).
 
@@ -114,7 +121,7 @@ parasitics (`check-own-def-state-2`).
 | frozen design and ECO goals | ports, pins, pin order, outline, clock tree, placement kept; at most 180 cells added, none removed, resized or moved, 850 nets rerouted | all kept; 180 added, 0 removed, resized or moved, 807 nets rerouted | `top-def-state-release-2` |
 | core-clock insertion, flat | at most 5.1 ns | 3.692 ns slow, 1.609 ns fast | `make check-clock-report` |
 | core-clock skew, flat | at most 0.6 ns | 0.497 ns slow, 0.255 ns fast | `make check-clock-report` |
-| hold buffers | under 10% of cell area | slice 2.44%, top 0.77% | `make check-hold-buffers` |
+| hold buffers | under 10% of cell area | slice 2.44%, top 0.77% (cells named by `repair_timing -hold` only; release 2.0's check counts the patch stage's hold cells too, slice 2.47% in `hold-check-2.0-1`, top not yet measured) | `make check-hold-buffers` |
 | TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains; reset on the patched RTL and the ECO netlist) | `make check-own` |
 | slice budgets in the assembled design | pass | pass, least margin 0.052 ns | `make check-slice-budgets` |
 | static IR drop | 1.5% per level | slice 0.11%; top 0.40% | `slice-release-8`, `top-def-state-release-2` |
@@ -145,11 +152,23 @@ spare stage at both levels and the spare check with its bad input;
 releases 1.0 and 1.1 rebuildable from `57758dc` (a fresh clone's
 synthesis equals the release 1.1 run's netlists); the eighth build's
 slice, built with the flow of `c340e33`, with SIGNOFF PASS and its
-recording run committed (not yet at release).
+recording run committed (not yet at release); the registers in front of
+the definition memories' pins without reset, whose bench assertion fails
+on the RTL with the resets and whose function checks pass (`54e7e33`,
+runs `func-mem-reset-old` and `func-mem-reset-1`); the hold-cell check
+counting the patch stage's hold cells, with a line for each stage and a
+bad input that only the new check fails (`ea31dbd`).
 
 Open:
 
-- release 2.0's top. The eighth build's misses were fixed at their
+- the top on the current RTL (`54e7e33`): its layout (`ninth-build-top`,
+  a new run from synthesis with the flow of `32db17b`), its sign-off run
+  with `--record`, the project's checks on it and its hold-cell share.
+  The first attempt stopped after global route on a string of 40
+  rebuffer cells that the tree stage's repair had made (-0.664 ns);
+  the flow now removes such strings (`runs/release_2.0.rst`, section
+  *Definition memory inputs at reset*).
+- the clock skew of the eighth build's top. Its misses were fixed at their
   causes in the patch stage (`runs/release_2.0.rst`, section *Patch stage
   at the causes*): the ECO's 0.93 ns hold cell on the `DEF_STATE`
   select's trunk moved to the memory inputs that need it, two parser
