@@ -51,6 +51,7 @@ set drivers_file $out/reports/patch_drivers_$round.txt
 set holds_file $out/reports/patch_holds_$round.txt
 set moves_file $out/reports/patch_moves_$round.txt
 set far_file $out/reports/patch_far_$round.txt
+set antennas_file $out/reports/patch_antennas_$round.txt
 
 source flow/eco_procs.tcl
 
@@ -116,14 +117,14 @@ proc lines {name} {
 if {$phase eq "find" && $round > 1} {
     set previous [expr {$round - 1}]
     set found 0
-    foreach kind {drivers holds moves far} {
+    foreach kind {drivers holds moves far antennas} {
         incr found [llength [lines $out/reports/patch_${kind}_$previous.txt]]
     }
     if {$found == 0} {
         set report [open $out/reports/patch.txt a]
         puts $report "round $round of $last: none, since round $previous found none"
         close $report
-        foreach name [list $drivers_file $holds_file $moves_file $far_file] {
+        foreach name [list $drivers_file $holds_file $moves_file $far_file $antennas_file] {
             close [open $name w]
         }
         exit
@@ -360,6 +361,32 @@ if {$phase eq "find"} {
         puts $file $line
     }
     close $file
+
+    # gate pins that the antenna check still names after the rounds of
+    # diodes before: on the ninth build, the ECO's third round put two
+    # diodes in, and its detailed route left two gates over the ratio,
+    # _21545_/A1 on req_wdata[8] (Metal3, 260.9) and a drain sequencer clock
+    # gate's GATE on net27078 (Metal4, 365.2); the check credits neither
+    # gate's own branch with a diode. Each such gate gets a diode of its
+    # own beside it.
+    check_antennas -report_file $out/reports/patch_antenna_check_$round.txt
+    set file [open $out/reports/patch_antenna_check_$round.txt]
+    set gates {}
+    set pin ""
+    while {[gets $file line] >= 0} {
+        regexp {^\s*Pin:\s+(\S+)} $line -> pin
+        if {[string match *VIOLATED* $line] && $pin ne ""} {
+            # the report escapes brackets, which db_inst adds again
+            dict set gates [string map {\\ ""} $pin] 1
+        }
+    }
+    close $file
+    set report [open $out/reports/patch.txt a]
+    puts $report "gates over the antenna ratio that get a diode beside them: [dict size $gates]"
+    close $report
+    set file [open $antennas_file w]
+    puts $file [join [dict keys $gates] \n]
+    close $file
     exit
 }
 
@@ -368,7 +395,9 @@ set drivers [lines $drivers_file]
 set holds [lines $holds_file]
 set moves [lines $moves_file]
 set relocations [lines $far_file]
-if {[llength $drivers] == 0 && [llength $holds] == 0 && [llength $moves] == 0 && [llength $relocations] == 0} {
+set antenna_gates [lines $antennas_file]
+if {[llength $drivers] == 0 && [llength $holds] == 0 && [llength $moves] == 0 && [llength $relocations] == 0
+        && [llength $antenna_gates] == 0} {
     close $report
     write_db $target
     exit
@@ -442,6 +471,23 @@ foreach line $holds {
     insert_buffer -buffer_cell $cell -load_pins [find_pin $pin] \
         -buffer_name patch_${round}_hold_$count -net_name patch_${round}_net_$count
     puts $report "hold: $cell in front of $pin"
+}
+
+# a diode beside each gate on the antenna list, on its side away from the
+# cell's origin, joined to the gate's net
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+foreach name $antenna_gates {
+    regexp {^(.*)/([^/]+)$} $name -> gate_name mterm
+    set gate [db_inst $gate_name]
+    set net [[$gate findITerm $mterm] getNet]
+    incr count
+    set diode [odb::dbInst_create $block $diode_master patch_${round}_antenna_$count]
+    $diode setOrient [$gate getOrient]
+    $diode setLocation [[$gate getBBox] xMax] [lindex [$gate getLocation] 1]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend changed $diode
+    puts $report "antenna: diode patch_${round}_antenna_$count beside $name on [$net getName]"
 }
 
 # insert_buffer may append to the names it is given
