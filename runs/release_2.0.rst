@@ -537,3 +537,79 @@ ECO stages, and repairs again (``32db17b``). None of the slice's
 databases holds a string of four or more, so its stages ran again to
 the same result. The top's run was stopped in detailed route and
 started again from its tree stage (``ninth-build-top``).
+
+
+Ninth build's top
+-----------------
+
+The top's second run on the change (``ninth-build-top``, flow of
+``32db17b``, 12 threads from the tree stage on) built its tree with no
+rebuffer string left, and global route ended at -0.009 ns of setup
+(``counter_block[0].value[28]``) and -0.058 ns of hold
+(``u_distributor.data_q[54]``), one endpoint each, with no overflow.
+Detailed route took 7,232 s and left no violation. The session stopped
+during the ECO stage; the next one ran ``make bsa_top-final
+bsa_top-views`` again, which found every earlier stage's inputs unchanged
+by content and started again at the ECO.
+
+On the routed database with its own extraction (probe, 2 threads):
+
+======================================  ==========  ==========  ==========
+routed database, slow corner            WNS (ns)    TNS (ns)    endpoint
+======================================  ==========  ==========  ==========
+function mode (test ports low)          -1.199      -44.2       ``sample_data[85]_reg/RESET_B``, recovery
+shift mode (test ports high)            -1.175      -45.2       ``sample_data[88]_reg/RESET_B``, recovery
+``core_clk`` data paths                 -0.90                   ``hdr_word0[15]_reg/D``; ``hdr_word1[0]_reg/D`` -0.79
+hold, fast corner                       -0.034      -0.044      ``u_distributor.data_q[54]_reg/D``
+======================================  ==========  ==========  ==========
+
+The recovery misses run from ``u_core_reset.stage2_reg`` through seven
+``sg13g2_buf_1`` fanout buffers of the reset net; one of them,
+``fanout22593``, drove 0.336 pF at 2.12 ns of slew after detailed
+routing, and the same endpoints had +0.60 ns at global route. The ECO
+stage (14,435 s) sized that buffer up, repaired 29 nets' slew and
+capacitance with 35 buffers, and took setup to -0.068 ns on its global
+routes as the flow's repair sees it (test ports free, the worst end ``u_slice1/scan_en``)
+and hold to +0.051 ns with 9 hold cells. It routed 1,901 nets again,
+and then ran three rounds of antenna repair, on 57, 3 and 2 nets (108,
+6 and 2 diodes), each followed by a detailed route of the whole top:
+85, 79, 29 and 28 minutes. It ended with 2 antenna nets in the flow's
+own check (``reports/eco_antenna.txt``), and no routing violation.
+
+The patch stage's first round, on the ECO's extracted database, found
+setup at -0.553 ns on ``u_drain_sequencer.overrun[6]_reg/D`` and
+-0.323 ns at the clock gates of ``entry_block[20]``, behind fanout
+buffers at 1.3 to 1.7 ns of slew; it sized up or buffered 12 drivers,
+put one delay cell in front of ``u_distributor.data_q[114]_reg/D``
+(-0.028 ns of hold at the fast corner) and routed 25 nets again in
+25.5 minutes of detailed routing.
+
+A flat clock report on the routed database (probe: the top's netlist and
+extraction of the routed stage, the slice's sign-off netlist and
+parasitics; not a project check) gives insertion 3.931 ns and skew
+0.713 ns at the slow corner, between ``u_distributor.data_q[7]_reg/CLK``
+(latest) and the spare flop ``spare_69_flop/CLK`` (earliest, 3.064 ns),
+and 1.669 ns and 0.333 ns at the fast corner. The skew row of
+``signoff/pending`` stays open; the top's tree is not built again for
+this change.
+
+From a clean clone the top now takes about 7 hours to its final stage
+(detailed route 2 h, ECO 4 h, patch rounds about 25 minutes each of
+detailed routing), so a release run with both sign-off runs no longer
+fits one 8-hour session. Every detailed route of the top repeats the
+router's first two passes over the whole die, about 10 minutes each at
+12 threads, however few nets changed.
+
+The ECO left two gates over the antenna ratio, ``_21545_/A1`` on
+``req_wdata[8]`` (Metal3, 260.9) and the ``GATE`` pin of a drain
+sequencer clock gate, ``entry_block[26].u_entry_gate.u_cell_leaf4``, on
+``net27078`` (Metal4, 365.2), after its third round had put two diodes on
+them; the flow's check credits neither gate's own branch with a diode,
+and the patch stage's first round put diodes on the same nets again.
+That round was stopped. A probe on the ECO's database put one
+``sg13g2_antennanp`` beside each of the two gates, joined to its net,
+legalised it with every other cell locked, and routed the two nets again
+(detailed route 24 min 45 s at 12 threads): the antenna check then named
+no net. The patch stage now does the same in each round: its find phase
+lists the gates that the antenna check names, and its apply phase puts a
+diode (``patch_<round>_antenna_<n>``) beside each.

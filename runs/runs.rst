@@ -940,3 +940,43 @@ the stage that measures them has run.
      - --
      - --
      - Release 2.0
+   * - ninth-build-top
+     - bsa_top
+     - make bsa_top-final bsa_top-views from the tree stage with the flow of 32db17b (12 threads): tree with no rebuffer string; global route setup -0.009 ns (counter_block[0].value[28]), hold -0.058 ns (u_distributor.data_q[54]), no overflow; detailed route 7,232 s, no violation; on its own extraction setup -1.199 ns (recovery at sample_data[85]_reg/RESET_B, a reset fanout buffer at 0.336 pF and 2.12 ns of slew), TNS -44.2 ns, hold -0.034 ns; the session stopped in the ECO stage
+     - -1.199
+     - -44.2
+     - -0.034
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - route-clock-probe-9
+     - both
+     - probe: scripts/clock_report.tcl on ninth-build-top's routed netlist and extraction with the slice's sign-off netlist and parasitics (not a project check): slow insertion 3.931 ns, skew 0.713 ns (u_distributor.data_q[7]_reg/CLK latest, spare_69_flop/CLK earliest at 3.064 ns); fast insertion 1.669 ns, skew 0.333 ns
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - ninth-build-top-eco
+     - bsa_top
+     - make bsa_top-final bsa_top-views again in a new session, from the ECO stage (14,435 s): 35 buffers on 29 nets, setup -0.068 ns on global routes with the test ports free, 9 hold cells (+0.051 ns), 1,901 nets routed again, three antenna rounds (57, 3, 2 nets; 108, 6, 2 diodes) each with a detailed route of the whole top (85, 79, 29, 28 min), 2 antenna nets left in the flow's check, no routing violation; the patch stage's first round found setup -0.553 ns at u_drain_sequencer.overrun[6]_reg/D behind fanout buffers at 1.3 to 1.7 ns of slew
+     - -0.553
+     - --
+     - -0.028 (fast)
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - antenna-gate-probe-1
+     - bsa_top
+     - probe on ninth-build-top-eco's database (12 threads): one sg13g2_antennanp beside each of the two gates over the antenna ratio (_21545_/A1, Metal3 260.9; entry_block[26] clock gate GATE, Metal4 365.2), the two nets routed again (24 min 45 s): no antenna net left; the patch stage's first round, which had put diodes on the same nets again, was stopped, and the patch stage now places such diodes
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - Release 2.0

@@ -96,7 +96,8 @@ stand in `runs/signoff.csv`. Of the project's checks on it, all pass but
 the flat clock skew at the slow corner (0.903 ns against 0.6 ns; flat
 setup +0.016 ns, hold +0.023 ns). Its databases were lost with the
 machine, and its RTL is not the current one. The top on the current RTL
-(`ninth-build-top`) is being built. The spare check passes on every stage of
+(`ninth-build-top`) has been built through its ECO stage; its patch
+stage, final stage and sign-off are open. The spare check passes on every stage of
 both levels (worst 136.0 um of 150 um at the top, 135.9 um in the
 slice).
 
@@ -167,7 +168,17 @@ Open:
   The first attempt stopped after global route on a string of 40
   rebuffer cells that the tree stage's repair had made (-0.664 ns);
   the flow now removes such strings (`runs/release_2.0.rst`, section
-  *Definition memory inputs at reset*).
+  *Definition memory inputs at reset*). The second has routed and
+  passed its ECO stage (`ninth-build-top-eco`), which left setup at
+  -0.553 ns (`u_drain_sequencer.overrun[6]_reg/D`, behind fanout
+  buffers at 1.3 to 1.7 ns of slew, which the patch stage sizes up)
+  and two gates over the antenna ratio that three rounds of diodes had
+  not cleared. The patch stage now puts a diode beside each gate that
+  the antenna check still names; its rounds, the final stage and the
+  sign-off run have not run on this build (`runs/release_2.0.rst`,
+  section *Ninth build's top*). A flat clock report on the routed
+  database, a probe and not the project's check, reads 0.713 ns of skew
+  at the slow corner against 0.6 ns.
 - the clock skew of the eighth build's top. Its misses were fixed at their
   causes in the patch stage (`runs/release_2.0.rst`, section *Patch stage
   at the causes*): the ECO's 0.93 ns hold cell on the `DEF_STATE`
@@ -185,12 +196,14 @@ Open:
   must be balanced again and the far registers brought near their logic
   by placement; that is a rebuild of the top from its tree stage or
   placement (about 5 h 30 min).
-- the release run. From a clean clone the top now takes about 5 h 30 min
-  to build (detailed route 2 h 2 min and ECO 2 h 31 min on the eighth
-  build, against 69 and 92 minutes at release 1.1) and its sign-off run
-  about 1 h 40 min, so one `make signoff` is expected near 7 h 30 min:
-  it fits an 8-hour session only when started first, and the top's
-  rebuild above must land in a session before it.
+- the release run. From a clean clone the top now takes about 7 hours
+  to its final stage (detailed route 2 h and ECO 4 h on the ninth build,
+  whose ECO ran three rounds of antenna repair, each with a detailed
+  route of the whole top of 28 to 85 minutes; 69 and 92 minutes at
+  release 1.1) and its sign-off run about 1 h 40 min, so one
+  `make signoff` no longer fits an 8-hour session. The router's first
+  two passes over the whole die take about 10 minutes each at 12 threads
+  however few nets an ECO or patch round changed.
 - `make handoff`, the hand-off read-back and the slice cover have not
   been run on a release 2.0 layout. The antenna probe on the latest top
   reads 4 markers over 220 at each layer from Metal3 up, worst 362.4 in
