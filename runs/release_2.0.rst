@@ -613,3 +613,22 @@ legalised it with every other cell locked, and routed the two nets again
 no net. The patch stage now does the same in each round: its find phase
 lists the gates that the antenna check names, and its apply phase puts a
 diode (``patch_<round>_antenna_<n>``) beside each.
+
+The patch stage then ran on the ECO's database with this change. Its
+first round sized up or buffered 12 drivers, put one delay cell in front
+of ``u_distributor.data_q[114]_reg/D`` and a diode beside each of the two
+gates, and routed 27 nets again (3,419 s in all: one more antenna net
+after its detailed route took three diodes and another detailed route,
+and its check then named none). Its second round found nothing, and the
+third did not run. On the final database with its own extraction
+(probe, 8 threads), with the test ports held as sign-off's modes hold
+them, setup is +0.139 ns at the slow corner (``hdr_word0[17]_reg/D``)
+and hold +0.044 ns at the fast corner, in both function and shift mode.
+The flow's own final report, with the test ports free, reads -0.221 ns
+(TNS -1.785 ns), only on ``scan_en`` to the ``SCE`` pins of the drain
+sequencer's clock gates, a path that no mode has. The hold-cell share of
+the top is 0.74% of cell area (343 cells: tree 287, global route 46,
+ECO 9, patch 1; ``make check-hold-buffers``, run ``hold-check-2.0-2``,
+``excerpts/release_2.0/hold_cells_check.txt``). The top's sign-off run
+on this layout and the project's checks that read the sign-off command's
+flat netlists and parasitics have not run yet.

@@ -980,3 +980,23 @@ the stage that measures them has run.
      - 0
      - --
      - Release 2.0
+   * - ninth-build-top-patch
+     - bsa_top
+     - make bsa_top-final bsa_top-views with the patch stage of fd8de51 on ninth-build-top-eco's database: round 1 (3,419 s) 12 drivers, 1 hold cell, a diode beside each of the two gates over the antenna ratio, 27 nets routed again, no antenna net left; round 2 none; on the final database with its own extraction and the test ports held as in sign-off's modes (probe) setup +0.139 ns (hdr_word0[17]_reg/D), hold +0.044 ns (fast); the flow's report with the ports free -0.221 ns only on scan_en to clock gates' SCE; views written; not yet signed off
+     - +0.139
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 756,726
+     - Release 2.0
+   * - hold-check-2.0-2
+     - bsa_top
+     - make check-hold-buffers on ninth-build-top-patch's final database: 343 hold cells (tree 287, global route 46, ECO 9, patch round 1 1), 5,599 of 756,726 um2, 0.74%, PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 756,726
+     - Release 2.0

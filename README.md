@@ -10,7 +10,7 @@ drained to the DMA as 64-bit records. The block is built in IHP SG13G2 at
 sequencer and merger, AHB-Lite register port, two SRAMs) and a hardened
 slice (`bsa_slice`: eight channels, four SRAMs) placed four times.
 
-<img src="runs/bsa_top_final.png" width="480" alt="bsa_top routed: the four slices around the band of top logic, the matcher memories against the band's edges">
+<img src="runs/bsa_top_final.png" width="480" alt="bsa_top routed, run ninth-build-top-patch: the four slices around the band of top logic, the matcher memories against the band's edges">
 
 The documents are in `doc/`: *Huia-BSA interface* (ports, registers and
 behaviour), *Huia-BSA specification* (structure, pipelines, clocks),
@@ -96,8 +96,10 @@ stand in `runs/signoff.csv`. Of the project's checks on it, all pass but
 the flat clock skew at the slow corner (0.903 ns against 0.6 ns; flat
 setup +0.016 ns, hold +0.023 ns). Its databases were lost with the
 machine, and its RTL is not the current one. The top on the current RTL
-(`ninth-build-top`) has been built through its ECO stage; its patch
-stage, final stage and sign-off are open. The spare check passes on every stage of
+(`ninth-build-top-patch`, flow of `fd8de51`) has been built to its
+final stage and views: on its own extraction, with the test ports held
+as sign-off's modes hold them, setup +0.139 ns and hold +0.044 ns (a
+probe, not the sign-off command); its sign-off run is open. The spare check passes on every stage of
 both levels (worst 136.0 um of 150 um at the top, 135.9 um in the
 slice).
 
@@ -122,7 +124,7 @@ parasitics (`check-own-def-state-2`).
 | frozen design and ECO goals | ports, pins, pin order, outline, clock tree, placement kept; at most 180 cells added, none removed, resized or moved, 850 nets rerouted | all kept; 180 added, 0 removed, resized or moved, 807 nets rerouted | `top-def-state-release-2` |
 | core-clock insertion, flat | at most 5.1 ns | 3.692 ns slow, 1.609 ns fast | `make check-clock-report` |
 | core-clock skew, flat | at most 0.6 ns | 0.497 ns slow, 0.255 ns fast | `make check-clock-report` |
-| hold buffers | under 10% of cell area | slice 2.44%, top 0.77% (cells named by `repair_timing -hold` only; release 2.0's check counts the patch stage's hold cells too, slice 2.47% in `hold-check-2.0-1`, top not yet measured) | `make check-hold-buffers` |
+| hold buffers | under 10% of cell area | slice 2.44%, top 0.77% (cells named by `repair_timing -hold` only; release 2.0's check counts the patch stage's hold cells too: slice 2.47% in `hold-check-2.0-1`, top 0.74% on the ninth build's final database in `hold-check-2.0-2`) | `make check-hold-buffers` |
 | TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains; reset on the patched RTL and the ECO netlist) | `make check-own` |
 | slice budgets in the assembled design | pass | pass, least margin 0.052 ns | `make check-slice-budgets` |
 | static IR drop | 1.5% per level | slice 0.11%; top 0.40% | `slice-release-8`, `top-def-state-release-2` |
@@ -168,17 +170,18 @@ Open:
   The first attempt stopped after global route on a string of 40
   rebuffer cells that the tree stage's repair had made (-0.664 ns);
   the flow now removes such strings (`runs/release_2.0.rst`, section
-  *Definition memory inputs at reset*). The second has routed and
-  passed its ECO stage (`ninth-build-top-eco`), which left setup at
-  -0.553 ns (`u_drain_sequencer.overrun[6]_reg/D`, behind fanout
-  buffers at 1.3 to 1.7 ns of slew, which the patch stage sizes up)
-  and two gates over the antenna ratio that three rounds of diodes had
-  not cleared. The patch stage now puts a diode beside each gate that
-  the antenna check still names; its rounds, the final stage and the
-  sign-off run have not run on this build (`runs/release_2.0.rst`,
-  section *Ninth build's top*). A flat clock report on the routed
-  database, a probe and not the project's check, reads 0.713 ns of skew
-  at the slow corner against 0.6 ns.
+  *Definition memory inputs at reset*). The second
+  (`ninth-build-top-patch`) reached its final stage and views: its ECO
+  left two gates over the antenna ratio that three rounds of diodes had
+  not cleared, and the patch stage now puts a diode beside each gate
+  that the antenna check still names (`fd8de51`), after which the
+  flow's check names none. Its hold-cell share is 0.74% (`hold-check-2.0-2`).
+  Open: the sign-off run with `--record` on this layout and the project's
+  checks that read the sign-off command's flat netlists and parasitics
+  (`runs/release_2.0.rst`, section *Ninth build's top*). A flat clock
+  report on the routed database, a probe and not the project's check,
+  reads 0.713 ns of skew at the slow corner against 0.6 ns, so the
+  skew row of `signoff/pending` is expected to stay open.
 - the clock skew of the eighth build's top. Its misses were fixed at their
   causes in the patch stage (`runs/release_2.0.rst`, section *Patch stage
   at the causes*): the ECO's 0.93 ns hold cell on the `DEF_STATE`
