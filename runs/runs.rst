@@ -1000,3 +1000,13 @@ the stage that measures them has run.
      - --
      - 756,726
      - Release 2.0
+   * - top-part-2.0-1
+     - bsa_top
+     - signoff run --only timing,antenna,electrical on ninth-build-top-patch (-j 12, own --out, about 20 min): SIGNOFF PARTIAL, 9 passed (antenna, parasitics, corners, electrical, slack, clocks, constrained, exceptions, sdc), the rest not run; setup +0.139 ns, hold +0.037 ns
+     - +0.139
+     - 0
+     - +0.037
+     - --
+     - --
+     - --
+     - Release 2.0

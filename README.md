@@ -99,7 +99,9 @@ machine, and its RTL is not the current one. The top on the current RTL
 (`ninth-build-top-patch`, flow of `fd8de51`) has been built to its
 final stage and views: on its own extraction, with the test ports held
 as sign-off's modes hold them, setup +0.139 ns and hold +0.044 ns (a
-probe, not the sign-off command); its sign-off run is open. The spare check passes on every stage of
+probe); the sign-off command's timing, antenna and electrical checks
+alone pass on it (`top-part-2.0-1`, SIGNOFF PARTIAL, 9 checks, setup
++0.139 ns, hold +0.037 ns); its full sign-off run is open. The spare check passes on every stage of
 both levels (worst 136.0 um of 150 um at the top, 135.9 um in the
 slice).
 
