@@ -631,4 +631,6 @@ the top is 0.74% of cell area (343 cells: tree 287, global route 46,
 ECO 9, patch 1; ``make check-hold-buffers``, run ``hold-check-2.0-2``,
 ``excerpts/release_2.0/hold_cells_check.txt``). The top's sign-off run
 on this layout and the project's checks that read the sign-off command's
-flat netlists and parasitics have not run yet.
+flat netlists and parasitics have not run yet; its timing, antenna and
+electrical checks alone pass (``top-part-2.0-1``, setup +0.139 ns, hold
++0.037 ns; ``excerpts/release_2.0/ninth_build_top.txt``).
