@@ -275,8 +275,9 @@ clocks, an access to a core register takes 7 to 9 wait states and a
 definition access 10 to 12, plus up to 32 ``core_clk`` cycles while a
 frame is being matched. An access whose address phase ends at the edge
 at which the previous access through the handshake ends, or at the next
-edge, can take up to two more, because its request waits until the
-previous acknowledge has fallen. ERROR responses take the two
+edge, or in the first two ``hclk`` cycles after ``core_clk`` starts again,
+can take up to two more, because its request waits until the previous
+acknowledge has fallen. ERROR responses take the two
 cycles that AHB-Lite defines: ``hreadyout`` low with ``hresp`` high, then
 ``hreadyout`` and ``hresp`` high.
 
