@@ -629,8 +629,78 @@ The flow's own final report, with the test ports free, reads -0.221 ns
 sequencer's clock gates, a path that no mode has. The hold-cell share of
 the top is 0.74% of cell area (343 cells: tree 287, global route 46,
 ECO 9, patch 1; ``make check-hold-buffers``, run ``hold-check-2.0-2``,
-``excerpts/release_2.0/hold_cells_check.txt``). The top's sign-off run
-on this layout and the project's checks that read the sign-off command's
-flat netlists and parasitics have not run yet; its timing, antenna and
-electrical checks alone pass (``top-part-2.0-1``, setup +0.139 ns, hold
-+0.037 ns; ``excerpts/release_2.0/ninth_build_top.txt``).
+``excerpts/release_2.0/hold_cells_check.txt``). The sign-off command's
+timing, antenna and electrical checks alone, run first, passed on it
+(``top-part-2.0-1``, setup +0.139 ns, hold +0.037 ns;
+``excerpts/release_2.0/ninth_build_top.txt``).
+
+Ninth build's sign-off
+----------------------
+
+``signoff run signoff/bsa_top.toml --record -j 12`` on the ninth build's
+top (``top-record-2.0-3``, 1 h 40 min, of which the routing check took
+5,311 s and drc 2,080 s) gave **SIGNOFF PASS**, 30 checks: setup
++0.139 ns (function mode, slow corner, ``hdr_word0[17]_reg/D``), hold
++0.037 ns (fast corner), 156.37 mW at the workload, 0.30% of static IR
+drop, no DRC, LVS or routing violation, 98.7% of lines and 98.8% of
+branches, mutants 27 of 30 and 17 of 20. Its 16 figures replace the
+eighth build's in ``runs/signoff.csv``. The slice's sign-off run is
+that of the eighth build's slice, which the ninth build uses unchanged
+(``slice-signoff-2.0-3``). Excerpts: ``excerpts/release_2.0/ninth_build/``
+(verdict by check, worst paths, clock arrivals, congestion).
+
+The project's checks on the same layout (``check-own-2.0-2``,
+``excerpts/release_2.0/bsa_top_ninth_checks.txt``) read the sign-off
+runs' netlists and parasitics:
+
+=====================================  ==================================  ======
+check                                  figure                              result
+=====================================  ==================================  ======
+flat timing, three corners, two modes  setup +0.110 ns (function,          pass
+                                       slow), hold +0.024 ns (function,
+                                       fast)
+flat clock report, slow corner         insertion 3.890 ns, skew            fail
+                                       0.705 ns against 0.6 ns
+flat clock report, fast corner         insertion 1.683 ns, skew            pass
+                                       0.331 ns
+hold cells                             slice 2.47%, top 0.74%              pass
+TopMetal2 spacing                      no miss                             pass
+scan shift                             17,286 flops on 12 chains           pass
+utilization after global placement     slice 52.5%, top 52.8%              pass
+four-state reset                       RTL and final netlists              pass
+spare check                            every stage, worst 136.7 um at      pass
+                                       the top, 135.9 um in the slice
+slice budgets                          least margin 0.048 ns (slice 2,     pass
+                                       flop mean at the fast corner)
+hand-off read-back                     1 of 21 port checks off at each     fail
+                                       corner: ``core_rst_n`` setup
+                                       -2.012 ns slow, -0.418 ns fast
+=====================================  ==================================  ======
+
+The skew's ends are two spare flops: ``spare_57_flop`` at 3.890 ns and
+``spare_69_flop`` at 3.032 ns. The tree builder takes spare flops as
+ordinary sinks (*Huia-BSA floorplan, clocking and power*, section *Spare
+cells*), so the check counts them. A probe of the same report without
+the 76 ``core_clk`` spare flops still reads 0.677 ns, between
+``u_distributor.data_q[7]_reg`` (3.888 ns) and
+``u_merger.fifos[1].u_fifo.write_data[36]_reg`` (3.059 ns), so the tree
+itself misses, as on the eighth build (0.903 ns, 0.615 ns without the
+two moved parser registers). The top's tree was not built again for the
+change of the definition memories' inputs; balancing it is a rebuild of
+the top from its tree stage. The row ``check-clock-report`` of
+``signoff/pending`` carries the figure. The read-back's miss is the
+known one of release 1.0 (row ``handoff-readback``): the view cannot
+carry the reset's maximum delay.
+
+The stricter antenna probe on the ninth build's GDS
+(``excerpts/release_2.0/bsa_top_ninth_antenna_probe.txt``) reads 72
+markers and 4 gates over a ratio of 220: 283.3 and 282.5 inside
+``u_slice0``, 5 and 36 um above its lower edge, 240.2 at the top's
+``_19475_`` (``sg13g2_nand2_1``) and 227.7 inside ``u_slice2``. The
+places were read from the marker database and the instances there from
+the final database (a probe). Their causes are not yet read (row
+``antenna-probe``). The sign-off command's antenna check passes.
+
+``make handoff`` wrote the hand-off views of both levels with their
+manifest (27 files) into ``build/handoff``, and ``make slice-cover``
+reads at most 1.05% of a slice layer (Metal5) under the top's wiring.

@@ -18,19 +18,19 @@ bsa_slice,wire_length_um,906466
 bsa_top,bench_cycles,12061
 bsa_top,bench_dropped_pulses,0
 bsa_top,bench_frame_cycles,256
-bsa_top,cell_area_um2,760658
+bsa_top,cell_area_um2,756726
 bsa_top,core_area_um2,4.55775e+06
 bsa_top,die_area_um2,4.59433e+06
-bsa_top,excepted_endpoints,9588
+bsa_top,excepted_endpoints,9494
 bsa_top,exceptions,16
-bsa_top,hold_slack_ns,0.023204
+bsa_top,hold_slack_ns,0.037347
 bsa_top,max_delays_ns,7.353
 bsa_top,period_ns,7.353
-bsa_top,power_mw,156.742
-bsa_top,setup_slack_ns,0.015618
-bsa_top,synth_cells,20598
-bsa_top,timed_endpoints,43793
-bsa_top,wire_length_um,3.36181e+06
+bsa_top,power_mw,156.365
+bsa_top,setup_slack_ns,0.138696
+bsa_top,synth_cells,20569
+bsa_top,timed_endpoints,43560
+bsa_top,wire_length_um,3.35804e+06
 bsa_top_def_state,bench_cycles,12061
 bsa_top_def_state,bench_dropped_pulses,0
 bsa_top_def_state,bench_frame_cycles,256

@@ -26,7 +26,7 @@ read-back of release 1.1 is now in the sources (RTL, model and bench),
 `ID` reads `4253_4201`, its metal revision byte coming from a revision
 unit of sixteen kept tie cells (`rtl/bsa_revision.v`), and both levels
 carry spare cells for metal-only changes: 32 groups of 15 cells in the
-slice and 81 at the top, with four `hclk` spare flops beside the register
+slice and 82 at the top, with four `hclk` spare flops beside the register
 port (*Huia-BSA floorplan, clocking and power*, section *Spare cells*).
 The outline, pins, pin order, floorplan, clock architecture, power grid,
 constraints and routing layers are those of release 1.0. A spare check
@@ -38,9 +38,12 @@ mask pins have no reset, so a core reset that meets a definition write
 can only drop the memories' enables (*Huia-BSA specification*, section
 *Memories*; *Design review*, entry C3).
 
-Release 2.0 is not signed off yet. The slice is closed and recorded; the
-top's layout on the current RTL and the release run are open (section
-*Closed and open*).
+Release 2.0 is not signed off yet. Both levels on the current RTL have
+**SIGNOFF PASS** from the sign-off command with their recording runs,
+not yet at release. Of the project's checks, the top's flat clock skew
+at the slow corner misses its limit (0.705 ns against 0.6 ns), and the
+hand-off read-back keeps its known miss on `core_rst_n`; the release run
+is open (sections *Targets* and *Closed and open*).
 
 ## Release 1.1
 
@@ -79,31 +82,44 @@ folder must stand beside the clone for the lock check. A fresh clone of
 
 ## Targets
 
-The table gives release 1.1, the last signed-off release, at commit
-`57758dc`. Release 2.0's figures so far are in `runs/release_2.0.rst`
-(sections *Eighth build* and *Patch stage at the causes*): the slice has
-**SIGNOFF PASS** from the sign-off command (`slice-signoff-2.0-3`, 30
-checks with record; setup +0.110 ns, hold +0.024 ns, 31.23 mW) after its
-recording run `slice-record-2.0-2`, whose figures stand in
-`runs/signoff.csv`; rebuilt from the committed flow on a new machine, it
-passed again (`slice-signoff-2.0-4`, 30 checks, record 18 of 18 at
-`ea31dbd`). The top's last layout, `eighth-build-top-patch-2` (flow of
-`42d0455`, RTL before `54e7e33`), passed 28 checks in its recording run
-`top-record-2.0-2` (setup +0.016 ns, hold +0.023 ns, 156.74 mW), failing
-only slack and electrical on their stale pending rows, which a run of
-those two checks alone then passed (`top-check-2.0-3`); its figures now
-stand in `runs/signoff.csv`. Of the project's checks on it, all pass but
-the flat clock skew at the slow corner (0.903 ns against 0.6 ns; flat
-setup +0.016 ns, hold +0.023 ns). Its databases were lost with the
-machine, and its RTL is not the current one. The top on the current RTL
-(`ninth-build-top-patch`, flow of `fd8de51`) has been built to its
-final stage and views: on its own extraction, with the test ports held
-as sign-off's modes hold them, setup +0.139 ns and hold +0.044 ns (a
-probe); the sign-off command's timing, antenna and electrical checks
-alone pass on it (`top-part-2.0-1`, SIGNOFF PARTIAL, 9 checks, setup
-+0.139 ns, hold +0.037 ns); its full sign-off run is open. The spare check passes on every stage of
-both levels (worst 136.0 um of 150 um at the top, 135.9 um in the
-slice).
+Release 2.0 so far: the slice of the eighth build (flow of `c340e33`,
+rebuilt from the committed flow in `slice-rebuild-2.0`) and the ninth
+build's top (`ninth-build-top-patch`: RTL of `54e7e33`, flow of
+`fd8de51`). The top's sign-off run (`top-record-2.0-3`) ran on the tree
+of `d81f28d` and the project's checks (`check-own-2.0-2`) on that of
+`38ab5a0`, which differs only in a sentence of *Huia-BSA interface*.
+Neither is a release run. The records are in `runs/release_2.0.rst`
+(sections *Ninth build's top* and *Ninth build's sign-off*); the sign-off
+figures of both levels stand in `runs/signoff.csv`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, `top-record-2.0-3` |
+| pulses lost in the workload | 0 | 0 | bench `workload`, `top-record-2.0-3` |
+| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-2.0-3` |
+| top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-record-2.0-3` |
+| utilization after global placement | 52% | slice 52.5%, top 52.8% | `make check-utilization`, `check-own-2.0-2` |
+| slice setup, hold (worst mode and corner) | 0 | +0.110 ns, +0.024 ns | `slice-signoff-2.0-3` |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks, its record compared (not at release) | `slice-signoff-2.0-3`, `slice-signoff-2.0-4` |
+| top setup, hold (worst mode and corner) | 0 | +0.139 ns (func slow), +0.037 ns (fast); flat +0.110 ns (func slow), +0.024 ns (func fast) | `top-record-2.0-3`; `make check-flat-timing`, `check-own-2.0-2` |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, a recording run (not at release) | `top-record-2.0-3` |
+| power at the workload | | slice 31.23 mW; top 156.37 mW with the slices | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| core-clock insertion, flat | at most 5.1 ns | 3.890 ns slow, 1.683 ns fast | `make check-clock-report`, `check-own-2.0-2` |
+| core-clock skew, flat | at most 0.6 ns | **0.705 ns slow (miss)**, 0.331 ns fast | `make check-clock-report`, `check-own-2.0-2`; row `check-clock-report` of `signoff/pending` |
+| hold buffers | under 10% of cell area | slice 2.47%, top 0.74% (every cell inserted for hold, the patch stage's included) | `make check-hold-buffers`, `hold-check-2.0-1`, `hold-check-2.0-2`, `check-own-2.0-2` |
+| TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,286 flops on 12 chains; reset on the RTL and the final netlists) | `make check-own`, `check-own-2.0-2` |
+| slice budgets in the assembled design | pass | pass, least margin 0.048 ns | `make check-slice-budgets`, `check-own-2.0-2` |
+| spare cells within 150 um of every logic cell | pass | pass on every stage, worst 136.7 um at the top, 135.9 um in the slice | `make check-spares`, `check-own-2.0-2` |
+| static IR drop | 1.5% per level | slice 0.11%; top 0.30% | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| DRC, LVS, routing, antenna, electrical | clean | clean at both levels | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.8% (the design's own runs) | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| mutants | 26 of 30, 14 of 20 | slice 26 of 30, 15 of 20; top 27 of 30, 17 of 20 | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+
+Excerpts in `runs/excerpts/release_2.0/`: `ninth_build/` (the top's
+verdict by check, worst paths, clock arrivals and congestion from
+`top-record-2.0-3`), `bsa_top_ninth_checks.txt` (the project's checks),
+`bsa_top_ninth_antenna_probe.txt`, `hold_cells_check.txt`, and the
+slice's `bsa_slice_signoff.txt` and `bsa_slice_worst_paths.txt`.
 
 Release 1.1, on the ECO layout (`def-state-3`, equal to `def-state-2`)
 with the slice of release 1.0, from the release run at `57758dc`. The
@@ -126,7 +142,7 @@ parasitics (`check-own-def-state-2`).
 | frozen design and ECO goals | ports, pins, pin order, outline, clock tree, placement kept; at most 180 cells added, none removed, resized or moved, 850 nets rerouted | all kept; 180 added, 0 removed, resized or moved, 807 nets rerouted | `top-def-state-release-2` |
 | core-clock insertion, flat | at most 5.1 ns | 3.692 ns slow, 1.609 ns fast | `make check-clock-report` |
 | core-clock skew, flat | at most 0.6 ns | 0.497 ns slow, 0.255 ns fast | `make check-clock-report` |
-| hold buffers | under 10% of cell area | slice 2.44%, top 0.77% (cells named by `repair_timing -hold` only; release 2.0's check counts the patch stage's hold cells too: slice 2.47% in `hold-check-2.0-1`, top 0.74% on the ninth build's final database in `hold-check-2.0-2`) | `make check-hold-buffers` |
+| hold buffers | under 10% of cell area | slice 2.44%, top 0.77% (release 1.1's check, which counted only the cells named by `repair_timing -hold`) | `make check-hold-buffers` |
 | TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,078 flops on 12 chains; reset on the patched RTL and the ECO netlist) | `make check-own` |
 | slice budgets in the assembled design | pass | pass, least margin 0.052 ns | `make check-slice-budgets` |
 | static IR drop | 1.5% per level | slice 0.11%; top 0.40% | `slice-release-8`, `top-def-state-release-2` |
@@ -150,80 +166,52 @@ Closed: release 1.1's sign-off (SIGNOFF PASS at release on the slice and
 on the ECO configuration from one `make signoff` in a clean clone, every
 project check passing on the ECO layout, the hand-off of release 1.1).
 For release 2.0: the sources with `DEF_STATE` and the revision unit, and
-their function checks at both levels in CI (bench 12 of 12 runs, top
-coverage 98.7% of lines and 98.8% of branches, mutants 27 of 30 and 17 of
-20); the revision unit kept through synthesis, floorplan and scan; the
-spare stage at both levels and the spare check with its bad input;
-releases 1.0 and 1.1 rebuildable from `57758dc` (a fresh clone's
-synthesis equals the release 1.1 run's netlists); the eighth build's
-slice, built with the flow of `c340e33`, with SIGNOFF PASS and its
-recording run committed (not yet at release); the registers in front of
-the definition memories' pins without reset, whose bench assertion fails
-on the RTL with the resets and whose function checks pass (`54e7e33`,
-runs `func-mem-reset-old` and `func-mem-reset-1`); the hold-cell check
-counting the patch stage's hold cells, with a line for each stage and a
-bad input that only the new check fails (`ea31dbd`).
+their function checks at both levels in CI; the revision unit kept
+through synthesis, floorplan and scan; the spare stage at both levels and
+the spare check with its bad input; releases 1.0 and 1.1 rebuildable from
+`57758dc`; the registers in front of the definition memories' pins
+without reset, whose bench assertion fails on the RTL with the resets
+(`54e7e33`, runs `func-mem-reset-old` and `func-mem-reset-1`), laid out
+by a new run of the top from synthesis (`ninth-build-top-patch`; no ECO
+script was written for it); the hold-cell check counting every cell
+inserted for hold, with a line for each stage and a bad input that only
+the new check fails (`ea31dbd`); SIGNOFF PASS with record at both levels
+(`slice-signoff-2.0-3`, `top-record-2.0-3`); every project check on the
+ninth build but the flat clock skew and the read-back's `core_rst_n` row
+(`check-own-2.0-2`); the hand-off
+views of both levels (`make handoff`); the wait states of an access just
+after `core_clk` starts again in *Huia-BSA interface* (`38ab5a0`).
 
 Open:
 
-- the top on the current RTL (`54e7e33`): its layout (`ninth-build-top`,
-  a new run from synthesis with the flow of `32db17b`), its sign-off run
-  with `--record`, the project's checks on it and its hold-cell share.
-  The first attempt stopped after global route on a string of 40
-  rebuffer cells that the tree stage's repair had made (-0.664 ns);
-  the flow now removes such strings (`runs/release_2.0.rst`, section
-  *Definition memory inputs at reset*). The second
-  (`ninth-build-top-patch`) reached its final stage and views: its ECO
-  left two gates over the antenna ratio that three rounds of diodes had
-  not cleared, and the patch stage now puts a diode beside each gate
-  that the antenna check still names (`fd8de51`), after which the
-  flow's check names none. Its hold-cell share is 0.74% (`hold-check-2.0-2`).
-  Open: the sign-off run with `--record` on this layout and the project's
-  checks that read the sign-off command's flat netlists and parasitics
-  (`runs/release_2.0.rst`, section *Ninth build's top*). A flat clock
-  report on the routed database, a probe and not the project's check,
-  reads 0.713 ns of skew at the slow corner against 0.6 ns, so the
-  skew row of `signoff/pending` is expected to stay open.
-- the clock skew of the eighth build's top. Its misses were fixed at their
-  causes in the patch stage (`runs/release_2.0.rst`, section *Patch stage
-  at the causes*): the ECO's 0.93 ns hold cell on the `DEF_STATE`
-  select's trunk moved to the memory inputs that need it, two parser
-  registers placed 705 and 1,130 um from their logic moved beside it,
-  and slow drivers on failing paths buffered. The sign-off command's
-  slack and electrical checks now pass (their pending rows are removed;
-  its fanout count leaves antenna diodes out, which the flow's 12
-  "over 8" figures had counted). Still open: the project's flat clock
-  report fails skew at the slow corner, 0.903 ns against at most 0.6 ns
-  (row `check-clock-report` in `signoff/pending`).
-  The moved registers' clock buffers add about 1 ns to their insertion,
-  and without those two sinks a probe still reads 0.615 ns (slice 2's
-  bank 0 against the merger's FIFO registers), so the top's clock tree
-  must be balanced again and the far registers brought near their logic
-  by placement; that is a rebuild of the top from its tree stage or
-  placement (about 5 h 30 min).
-- the release run. From a clean clone the top now takes about 7 hours
-  to its final stage (detailed route 2 h and ECO 4 h on the ninth build,
-  whose ECO ran three rounds of antenna repair, each with a detailed
-  route of the whole top of 28 to 85 minutes; 69 and 92 minutes at
-  release 1.1) and its sign-off run about 1 h 40 min, so one
-  `make signoff` no longer fits an 8-hour session. The router's first
-  two passes over the whole die take about 10 minutes each at 12 threads
-  however few nets an ECO or patch round changed.
-- `make handoff`, the hand-off read-back and the slice cover have not
-  been run on a release 2.0 layout. The antenna probe on the latest top
-  reads 4 markers over 220 at each layer from Metal3 up, worst 362.4 in
-  the top's logic, against 2 (worst 242.2) on release 1.1's GDS; its
-  cause is not yet read (`runs/excerpts/release_2.0/bsa_top_patch2_antenna_probe.txt`).
+- the top's flat clock skew at the slow corner: 0.705 ns against at most
+  0.6 ns, between two spare flops (`spare_57_flop` 3.890 ns,
+  `spare_69_flop` 3.032 ns); without the spare flops a probe reads
+  0.677 ns (`u_distributor.data_q[7]_reg` against the merger's FIFO
+  registers), so the tree itself misses (row `check-clock-report` in
+  `signoff/pending`; `runs/release_2.0.rst`, section *Ninth build's
+  sign-off*). The tree was not built again for the change of the
+  definition memories' inputs; balancing it is a rebuild of the top from
+  its tree stage.
+- the release run. From a clean clone the top takes about 7 hours to its
+  final stage (detailed route 2 h and ECO 4 h on the ninth build, whose
+  ECO ran three rounds of antenna repair, each with a detailed route of
+  the whole top of 28 to 85 minutes) and its sign-off run 1 h 40 min
+  (`top-record-2.0-3`), so one `make signoff` does not fit an 8-hour
+  session. The router's first two passes over the whole die take about
+  10 minutes each at 12 threads however few nets an ECO or patch round
+  changed.
+- in `signoff/pending`, each with its figure and cause, neither a check
+  of the sign-off command nor a target of the requirements: the
+  read-back of the top's hand-off Liberty on `core_rst_n` (-2.012 ns at
+  the slow corner on the ninth build, -1.904 ns on release 1.0's views;
+  `runs/view_derates.rst`), and the stricter antenna probe: on the ninth
+  build's GDS 4 gates over a ratio of 220, worst 283.3 inside slice 0,
+  one at a top gate (240.2), causes not yet read
+  (`runs/excerpts/release_2.0/bsa_top_ninth_antenna_probe.txt`); on
+  release 1.1's GDS 2 (worst 242.2, `runs/antenna_trial.rst`). The
+  sign-off command's antenna check passes at both levels.
 - `tb/pending` does not exist: no bench miss is open.
-- as at release 1.0, each in `signoff/pending` with its figure and cause,
-  neither a check of the sign-off command nor a target of the
-  requirements: the read-back of the top's hand-off Liberty on
-  `core_rst_n` (-1.904 ns at the slow corner on release 1.0's views,
-  `runs/view_derates.rst`), and the stricter antenna deck's 2 markers
-  over 220 (worst 242.2, inside slice 0 by its pin edge), which the ECO's
-  GDS shows unchanged (`runs/excerpts/bsa_top_def_state_antenna_probe.txt`,
-  `runs/antenna_trial.rst`). Both are of release 1.0's and 1.1's layouts
-  and are to be measured again on release 2.0's.
 
 Every metal layer is under the kit's density minimums, since the block is
 delivered unfilled for chip-level fill: on the ECO's GDS Metal2 reads
