@@ -642,8 +642,10 @@ top (``top-record-2.0-3``, 1 h 40 min, of which the routing check took
 5,311 s and drc 2,080 s) gave **SIGNOFF PASS**, 30 checks: setup
 +0.139 ns (function mode, slow corner, ``hdr_word0[17]_reg/D``), hold
 +0.037 ns (fast corner), 156.37 mW at the workload, 0.30% of static IR
-drop, no DRC, LVS or routing violation, 98.7% of lines and 98.8% of
-branches, mutants 27 of 30 and 17 of 20. Its 16 figures replace the
+drop, no DRC, LVS or routing violation; by the design's own twelve
+bench runs 98.7% of lines, 98.5% of branches and mutants 27 of 30 and 16
+of 20 (98.8% and 17 of 20 with the four runs on requests that meet).
+Its 16 figures replace the
 eighth build's in ``runs/signoff.csv``. The slice's sign-off run is
 that of the eighth build's slice, which the ninth build uses unchanged
 (``slice-signoff-2.0-3``). Excerpts: ``excerpts/release_2.0/ninth_build/``
@@ -694,12 +696,20 @@ carry the reset's maximum delay.
 
 The stricter antenna probe on the ninth build's GDS
 (``excerpts/release_2.0/bsa_top_ninth_antenna_probe.txt``) reads 72
-markers and 4 gates over a ratio of 220: 283.3 and 282.5 inside
-``u_slice0``, 5 and 36 um above its lower edge, 240.2 at the top's
+markers, and those over a ratio of 220 stand at four places: 283.3 and
+282.5 inside ``u_slice0`` at its lower edge, 240.2 at the top's
 ``_19475_`` (``sg13g2_nand2_1``) and 227.7 inside ``u_slice2``. The
 places were read from the marker database and the instances there from
-the final database (a probe). Their causes are not yet read (row
-``antenna-probe``). The sign-off command's antenna check passes.
+the final databases of both levels (a probe). Both places in
+``u_slice0`` hold a pair of the hold cells that the slice's tree stage
+put at its input pins (``hold9368`` and ``hold9370`` on
+``sample_data[114]`` and ``[112]``, ``hold9485`` and ``hold9487`` on
+``pulse_match[4]`` and ``[5]``), while the diodes that the slice puts
+beside its inputs before global routing stand 30 to 70 um away, so the
+top's wire to the pin and the slice's wire to the hold cell count
+against the hold cell's gate: the mechanism of release 1.0's marker
+(``antenna_trial.rst``). The causes of the other two are not yet read
+(row ``antenna-probe``). The sign-off command's antenna check passes.
 
 ``make handoff`` wrote the hand-off views of both levels with their
 manifest (27 files) into ``build/handoff``, and ``make slice-cover``

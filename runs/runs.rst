@@ -1012,7 +1012,7 @@ the stage that measures them has run.
      - Release 2.0
    * - top-record-2.0-3
      - bsa_top
-     - signoff run --record on ninth-build-top-patch (RTL of 54e7e33, flow of fd8de51; -j 12, 1 h 40 min, routing check 5,311 s, drc 2,080 s): SIGNOFF PASS, 30 checks; 156.37 mW, static IR drop 0.30%, coverage 98.7% of lines and 98.8% of branches, mutants 27 of 30 and 17 of 20; the 16 figures it wrote are the top's record in runs/signoff.csv
+     - signoff run --record on ninth-build-top-patch (RTL of 54e7e33, flow of fd8de51; -j 12, 1 h 40 min, routing check 5,311 s, drc 2,080 s): SIGNOFF PASS, 30 checks; 156.37 mW, static IR drop 0.30%, coverage 98.7% of lines and 98.5% of branches, mutants 27 of 30 and 16 of 20 by the design's own twelve runs (98.8% and 17 of 20 with the four more); the 16 figures it wrote are the top's record in runs/signoff.csv
      - +0.139
      - 0
      - +0.037
@@ -1022,7 +1022,7 @@ the stage that measures them has run.
      - Release 2.0
    * - check-own-2.0-2
      - both
-     - make check-own, make slice-budgets check-slice-budgets, make antenna-probe, make handoff, make handoff-readback and make slice-cover on ninth-build-top-patch and the eighth build's slice, reading top-record-2.0-3's and the slice's sign-off netlists and parasitics: flat clock skew at the slow corner 0.705 ns against 0.6 ns (FAIL, between two spare flops; 0.677 ns in a probe without the spare flops); flat timing, hold cells (top 0.74%), TopMetal2, scan shift, utilization (top 52.8%), four-state reset, spare check (top worst 136.7 um) and slice budgets (least margin 0.048 ns) pass; hand-off read-back 1 of 21 port checks off at each corner (core_rst_n, -2.012 ns slow); antenna probe 72 markers, worst 283.3, 4 gates over 220
+     - make check-own, make slice-budgets check-slice-budgets, make antenna-probe, make handoff, make handoff-readback and make slice-cover on ninth-build-top-patch and the eighth build's slice, reading top-record-2.0-3's and the slice's sign-off netlists and parasitics: flat clock skew at the slow corner 0.705 ns against 0.6 ns (FAIL, between two spare flops; 0.677 ns in a probe without the spare flops); flat timing, hold cells (top 0.74%), TopMetal2, scan shift, utilization (top 52.8%), four-state reset, spare check (top worst 136.7 um) and slice budgets (least margin 0.048 ns) pass; hand-off read-back 1 of 21 port checks off at each corner (core_rst_n, -2.012 ns slow); antenna probe 72 markers, worst 283.3, those over 220 at four places
      - +0.110 (flat)
      - 0
      - +0.024 (flat)

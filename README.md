@@ -112,8 +112,8 @@ figures of both levels stand in `runs/signoff.csv`.
 | spare cells within 150 um of every logic cell | pass | pass on every stage, worst 136.7 um at the top, 135.9 um in the slice | `make check-spares`, `check-own-2.0-2` |
 | static IR drop | 1.5% per level | slice 0.11%; top 0.30% | `slice-signoff-2.0-3`, `top-record-2.0-3` |
 | DRC, LVS, routing, antenna, electrical | clean | clean at both levels | `slice-signoff-2.0-3`, `top-record-2.0-3` |
-| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.8% (the design's own runs) | `slice-signoff-2.0-3`, `top-record-2.0-3` |
-| mutants | 26 of 30, 14 of 20 | slice 26 of 30, 15 of 20; top 27 of 30, 17 of 20 | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs; 98.8% of branches with the four runs on requests that meet) | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| mutants | 26 of 30, 14 of 20 | slice 26 of 30, 15 of 20; top 27 of 30, 16 of 20 by the design's own runs (17 of 20 with the four more) | `slice-signoff-2.0-3`, `top-record-2.0-3` |
 
 Excerpts in `runs/excerpts/release_2.0/`: `ninth_build/` (the top's
 verdict by check, worst paths, clock arrivals and congestion from
@@ -206,8 +206,10 @@ Open:
   read-back of the top's hand-off Liberty on `core_rst_n` (-2.012 ns at
   the slow corner on the ninth build, -1.904 ns on release 1.0's views;
   `runs/view_derates.rst`), and the stricter antenna probe: on the ninth
-  build's GDS 4 gates over a ratio of 220, worst 283.3 inside slice 0,
-  one at a top gate (240.2), causes not yet read
+  build's GDS markers over a ratio of 220 at four places, worst 283.3
+  inside slice 0 on hold cells at its input pins whose diodes stand 30
+  to 70 um away, one at a top gate (240.2) and one inside slice 2, the
+  last two causes not yet read
   (`runs/excerpts/release_2.0/bsa_top_ninth_antenna_probe.txt`); on
   release 1.1's GDS 2 (worst 242.2, `runs/antenna_trial.rst`). The
   sign-off command's antenna check passes at both levels.
