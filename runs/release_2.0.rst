@@ -683,7 +683,9 @@ The skew's ends are two spare flops: ``spare_57_flop`` at 3.890 ns and
 ``spare_69_flop`` at 3.032 ns. The tree builder takes spare flops as
 ordinary sinks (*Huia-BSA floorplan, clocking and power*, section *Spare
 cells*), so the check counts them. A probe of the same report without
-the 76 ``core_clk`` spare flops still reads 0.677 ns, between
+the 76 ``core_clk`` spare flops (a copy of ``scripts/clock_report.tcl``
+that skips every sink whose name starts with ``spare_``, run on the same
+inputs) still reads 0.677 ns, between
 ``u_distributor.data_q[7]_reg`` (3.888 ns) and
 ``u_merger.fifos[1].u_fifo.write_data[36]_reg`` (3.059 ns), so the tree
 itself misses, as on the eighth build (0.903 ns, 0.615 ns without the

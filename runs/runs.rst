@@ -1030,3 +1030,13 @@ the stage that measures them has run.
      - --
      - --
      - Release 2.0
+   * - wait-states-restart-1
+     - bsa_top
+     - directed RTL simulation (runs/wait_states_tb.sv, Icarus) of one read after a stop of core_clk with an acknowledge in flight, 20,000 STATUS and 20,000 DEF_SHADOW reads: up to 11 and 14 wait states when the address phase ends within 5 ns of the restart, up to 10 and 13 up to 15 ns, 7 to 9 and 10 to 12 later; the interface's sentence on extra wait states extended (runs/wait_states.rst)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0

@@ -180,7 +180,8 @@ the new check fails (`ea31dbd`); SIGNOFF PASS with record at both levels
 ninth build but the flat clock skew and the read-back's `core_rst_n` row
 (`check-own-2.0-2`); the hand-off
 views of both levels (`make handoff`); the wait states of an access just
-after `core_clk` starts again in *Huia-BSA interface* (`38ab5a0`).
+after `core_clk` starts again in *Huia-BSA interface* (`38ab5a0`;
+run `wait-states-restart-1`, `runs/wait_states.rst`).
 
 Open:
 
