@@ -127,7 +127,7 @@ build/$(1)/cts.odb: build/$(1)/cts.hash build/$(1)/place.odb
 	@grep -E "^(wns|tns|worst)" build/$(1)/reports/cts_timing.txt
 
 build/$(1)/grt.hash: build/$(1)/cts.hash FORCE
-	$$(call stamp,$$@,build/$(1)/cts.hash flow/setup.tcl flow/buffer_strings.tcl flow/grt.tcl)
+	$$(call stamp,$$@,build/$(1)/cts.hash flow/setup.tcl flow/buffer_strings.tcl flow/diodes.tcl flow/grt.tcl)
 
 build/$(1)/grt.odb: build/$(1)/grt.hash build/$(1)/cts.odb
 	$$(call openroad,$(1),flow/grt.tcl,grt)
@@ -143,7 +143,7 @@ build/$(1)/route.odb: build/$(1)/route.hash build/$(1)/grt.odb
 	@grep "Number of violations" build/$(1)/logs/route.log | tail -1
 
 build/$(1)/eco.hash: build/$(1)/route.hash FORCE
-	$$(call stamp,$$@,build/$(1)/route.hash flow/setup.tcl flow/buffer_strings.tcl flow/eco_procs.tcl flow/eco.tcl)
+	$$(call stamp,$$@,build/$(1)/route.hash flow/setup.tcl flow/buffer_strings.tcl flow/eco_procs.tcl flow/diodes.tcl flow/eco.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
 	$(if $(filter bsa_top,$(1)),$$(call openroad,$(1),flow/eco.tcl,eco_extract,PHASE=extract))
@@ -151,7 +151,7 @@ build/$(1)/eco.odb: build/$(1)/eco.hash build/$(1)/route.odb
 	@cat build/$(1)/reports/eco.txt
 
 build/$(1)/patch.hash: build/$(1)/eco.hash FORCE
-	$$(call stamp,$$@,build/$(1)/eco.hash flow/setup.tcl flow/eco_procs.tcl flow/patch.tcl)
+	$$(call stamp,$$@,build/$(1)/eco.hash flow/setup.tcl flow/eco_procs.tcl flow/diodes.tcl flow/patch.tcl)
 
 build/$(1)/patch.odb: build/$(1)/patch.hash build/$(1)/eco.odb
 	$$(call patch_round,$(1),1)

@@ -444,15 +444,32 @@ the band's edges.
    TopMetal1                  0
    ==========  =============  ==============
 
-Every net that crosses a slice edge at the top gets an ``sg13g2_antennanp``
-beside the slice pin and beside each gate that the slice drives, because the
-slice abstract carries no antenna data. The top's wires reach a slice input
-only at its Metal4 pin, so a diode outside the slice joins the gates inside
-it no lower than Metal4, and the kit's antenna deck made stricter (a diode
-counts only where it joins the net below the layer checked) marked the
-hold cells behind the slice inputs at ratios up to 886. Inside the slice,
-every gate behind an input pin therefore gets a diode beside it as well
-(241 in the slice).
+A driver or a diode protects a gate only from the step of the metal that
+joins it to the gate onward. A hardened block joins a level's wires only at
+its pin, so the gates inside it see the level's lower wires with no driver
+joined, and their own wire inside the block adds to that: up to 41% of the
+ratio limit behind a memory input. Both levels therefore place
+``sg13g2_antennanp`` diodes at the inputs of their hardened blocks before
+global routing (``flow/diodes.tcl``):
+
+- every input pin of a memory, and at the top every input pin of a slice,
+  has a diode of its net in one of the two rows nearest the pin, within
+  20 um of it;
+- in the slice, every gate behind an input pin of the slice has a diode of
+  its net beside it (at its side, at most a site off, or over or under it,
+  at most a row off), since the top's wires join that net no lower than the
+  slice pin;
+- at the top, every gate that a slice output drives has a diode beside it
+  in the same way, since the slice's driver joins at the slice pin.
+
+Nets driven by a tie cell are left out, since the tie cell's diffusion
+joins them at Metal1. Each diode is placed where it displaces the fewest
+cells, and the pair is locked while the legalizer makes room; the global
+route stage places them again after its repair, and the ECO and patch
+stages after their own legalization. The slice of run ``slice-diodes-1``
+has 449 such targets, each with its diode beside it in the final
+database: 241 gates behind its input pins and 208 memory inputs (the
+memories' other 1,024 inputs are on tie cells' nets).
 
 The routed design is extracted once with the kit's OpenRCX rules. The slow
 corner is timed with 1.12 times the extracted capacitance and the fast

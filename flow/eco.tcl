@@ -6,6 +6,7 @@ source flow/buffer_strings.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports
 source flow/eco_procs.tcl
+source flow/diodes.tcl
 
 # extracted parasitics of the routed design. Extraction rewrites the
 # router's patches at off-grid memory, slice and port pins as jumpers that
@@ -132,6 +133,7 @@ if {[remove_buffer_strings 8]} {
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement -max_displacement {2000 400}
+place_block_diodes {2000 400}
 
 if {$level eq "bsa_slice"} {
     # the slice's detailed routing starts again for every net along its

@@ -5,61 +5,10 @@ source flow/setup.tcl
 source flow/buffer_strings.tcl
 set block [ord::get_db_block]
 
-# antenna diodes across the slice edge, ahead of routing. The slice abstract
-# carries no antenna data, so at the top every net across a slice edge gets
-# a diode beside the slice pin and beside each gate that the slice drives.
-# The top's wires reach a slice input only at its Metal4 pin, so a diode
-# outside the slice joins the gates inside it no lower than Metal4; inside
-# the slice, each gate behind an input pin therefore gets a diode beside it
-# as well.
-proc place_diode {net location} {
-    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] "antenna_[incr ::diodes]"]
-    $cell setLocation {*}$location
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-}
-proc gate_locations {net} {
-    set places {}
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend places [[$load getInst] getLocation]
-        }
-    }
-    return $places
-}
-set diodes 0
-if {$level eq "bsa_top"} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "bsa_slice"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            if {[$iterm isInputSignal]} {
-                set places [list [lrange [$iterm getAvgXY] 1 2]]
-            } else {
-                set places [gate_locations $net]
-            }
-            foreach place $places {
-                place_diode $net $place
-            }
-        }
-    }
-} else {
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach place [gate_locations $net] {
-            place_diode $net $place
-        }
-    }
-}
-puts "slice edge diodes: $diodes"
+# antenna diodes at the inputs of hardened blocks, ahead of routing, placed
+# again once the repair below has added or moved its cells
+source flow/diodes.tcl
+place_block_diodes {2000 400}
 global_connect
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
@@ -85,6 +34,7 @@ if {[remove_buffer_strings 8]} {
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
+place_block_diodes {2000 400}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_wns -digits 3 >> $timing

@@ -54,6 +54,7 @@ set far_file $out/reports/patch_far_$round.txt
 set antennas_file $out/reports/patch_antennas_$round.txt
 
 source flow/eco_procs.tcl
+source flow/diodes.tcl
 
 # the delay of a cell on the worst path through it to a path end, read from
 # the path report
@@ -184,6 +185,10 @@ if {$phase eq "find"} {
             set pins [[$path_end path] pins]
             set delay_cell {}
             foreach pin $pins {
+                # a port has no cell
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
                 set cell [get_cells -of_objects $pin]
                 if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
                     set delay_cell [get_full_name $cell]
@@ -201,7 +206,8 @@ if {$phase eq "find"} {
             set end [$path_end pin]
             set string {}
             set gate {}
-            if {[regexp {^sg13g2_s?dfrbpq_} [get_property [get_cells -of_objects $end] ref_name]]
+            if {![$end is_top_level_port]
+                && [regexp {^sg13g2_s?dfrbpq_} [get_property [get_cells -of_objects $end] ref_name]]
                 && [regexp {/D$} [get_full_name $end]]} {
                 # the path's pins, from its end back
                 set back [expr {[get_full_name [lindex $pins 0]] eq [get_full_name $end] ? $pins : [lreverse $pins]}]
@@ -226,7 +232,8 @@ if {$phase eq "find"} {
                 }
             }
             foreach pin $pins {
-                if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.5
+                if {![$pin is_top_level_port]
+                    && [get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.5
                     && [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] ne "CLOCK"} {
                     puts $report [format "setup %s: %.3f ns, %s at %.3f ns of slew" [get_full_name [$path_end pin]] \
                         [sta::time_sta_ui [$path_end slack]] [get_full_name $pin] [get_property $pin slew_max]]
@@ -511,6 +518,10 @@ detailed_placement -max_displacement {200 40}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# a new or resized cell at a block input can leave its gate or pin without
+# the diode beside it; cells that make room are routed again below
+place_block_diodes {200 40}
 
 # nets of changed or moved cells lose their wires and are routed again
 puts $report "nets routed again: [remove_changed_wires $before]"

@@ -50,6 +50,7 @@ density-probe-bad:
 # joins the net below the layer checked; the deck is written at run time
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= build/bsa_top/final.gds
+ANTENNA_TOP ?= bsa_top
 
 .PHONY: antenna-probe antenna-probe-bad
 
@@ -58,9 +59,10 @@ antenna-probe:
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(NOTES)/antenna/strict.drc
 	grep -q '"d" => diode' $(NOTES)/antenna/strict.drc
-	klayout -b -r $(NOTES)/antenna/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=bsa_top \
-		-rd report=$(abspath $(NOTES))/antenna/bsa_top.lyrdb > $(NOTES)/antenna/run.log 2>&1 || (tail -5 $(NOTES)/antenna/run.log; exit 1)
-	python3 scripts/antenna_probe.py $(NOTES)/antenna/bsa_top.lyrdb | tee $(NOTES)/antenna/summary.txt
+	klayout -b -r $(NOTES)/antenna/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) -rd threads=$(NOTES_THREADS) \
+		-rd report=$(abspath $(NOTES))/antenna/$(ANTENNA_TOP).lyrdb > $(NOTES)/antenna/run_$(ANTENNA_TOP).log 2>&1 \
+		|| (tail -5 $(NOTES)/antenna/run_$(ANTENNA_TOP).log; exit 1)
+	python3 scripts/antenna_probe.py $(NOTES)/antenna/$(ANTENNA_TOP).lyrdb | tee $(NOTES)/antenna/summary_$(ANTENNA_TOP).txt
 
 # a file that is no marker database
 antenna-probe-bad:
