@@ -90,10 +90,16 @@ proc diode_targets {} {
 
 # places a diode may take for a target, nearest first: beside a gate in its
 # row, on its pin's side first, then above or below it; for a block pin,
-# along the two rows nearest the pin, at the pin first
-proc diode_places {kind iterm rows width site} {
+# along the two rows nearest the pin, at the pin first. A second tier, tried
+# only where the first has no free place, holds a block pin's next four
+# rows, within 20 um of the pin: at the top, slice pins stand 0.96 um apart,
+# and the diodes of a long run of them fill its two nearest rows.
+proc diode_places {kind iterm rows width site tier} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set places {}
+    if {$kind eq "gate" && $tier > 1} {
+        return {}
+    }
     if {$kind eq "gate"} {
         set gate [[$iterm getInst] getBBox]
         set height [expr {[$gate yMax] - [$gate yMin]}]
@@ -131,10 +137,28 @@ proc diode_places {kind iterm rows width site} {
             lappend near [list [expr {abs($x + $width / 2 - $pin_x) + abs($y + $half - $pin_y)}] $x $y]
         }
     }
-    foreach row [lrange [lsort -integer -index 0 $near] 0 1] {
+    if {$tier == 1} {
+        foreach row [lrange [lsort -integer -index 0 $near] 0 1] {
+            lassign $row distance x y
+            foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+                lappend places [list [expr {$x + $step * $width}] $y]
+            }
+        }
+        return $places
+    }
+    set reach [ord::microns_to_dbu 19.0]
+    foreach row [lrange [lsort -integer -index 0 $near] 2 5] {
         lassign $row distance x y
-        foreach step {0 -1 1 -2 2 -3 3 -4 4} {
-            lappend places [list [expr {$x + $step * $width}] $y]
+        set height [expr {2 * [lindex [lindex [dict get $rows $y] 0] 3]}]
+        for {set step 0} {$step <= 8} {incr step} {
+            foreach sign {-1 1} {
+                set left [expr {$x + $sign * $step * $width}]
+                set dx [expr {max($left - $pin_x, $pin_x - $left - $width, 0)}]
+                set dy [expr {max($y - $pin_y, $pin_y - $y - $height, 0)}]
+                if {$dx + $dy <= $reach} {
+                    lappend places [list $left $y]
+                }
+            }
         }
     }
     return $places
@@ -247,34 +271,39 @@ proc place_block_diodes {displacement} {
             # the place inside a row that displaces the fewest cells and no
             # pinned one
             set best {}
-            foreach place [diode_places $kind $iterm $rows $width $site] {
-                lassign $place x y
-                set orient ""
-                foreach piece [expr {[dict exists $rows $y] ? [dict get $rows $y] : ""}] {
-                    lassign $piece low high row_orient
-                    set x [expr {$low + ($x - $low) / $site * $site}]
-                    if {$x >= $low && $x + $width <= $high} {
-                        set orient $row_orient
-                        break
+            foreach tier {1 2} {
+                if {$best ne ""} {
+                    break
+                }
+                foreach place [diode_places $kind $iterm $rows $width $site $tier] {
+                    lassign $place x y
+                    set orient ""
+                    foreach piece [expr {[dict exists $rows $y] ? [dict get $rows $y] : ""}] {
+                        lassign $piece low high row_orient
+                        set x [expr {$low + ($x - $low) / $site * $site}]
+                        if {$x >= $low && $x + $width <= $high} {
+                            set orient $row_orient
+                            break
+                        }
                     }
-                }
-                if {$orient eq ""} {
-                    continue
-                }
-                set cost 0
-                foreach inst [expr {[dict exists $cells $y] ? [dict get $cells $y] : ""}] {
-                    set box [$inst getBBox]
-                    if {[$box yMin] != $y || [$box xMax] <= $x || [$box xMin] >= $x + $width} {
+                    if {$orient eq ""} {
                         continue
                     }
-                    if {[dict exists $pinned $inst]} {
-                        set cost 1e9
-                        break
+                    set cost 0
+                    foreach inst [expr {[dict exists $cells $y] ? [dict get $cells $y] : ""}] {
+                        set box [$inst getBBox]
+                        if {[$box yMin] != $y || [$box xMax] <= $x || [$box xMin] >= $x + $width} {
+                            continue
+                        }
+                        if {[dict exists $pinned $inst]} {
+                            set cost 1e9
+                            break
+                        }
+                        incr cost
                     }
-                    incr cost
-                }
-                if {$cost < 1e9 && ($best eq "" || $cost < [lindex $best 0])} {
-                    set best [list $cost $x $y $orient]
+                    if {$cost < 1e9 && ($best eq "" || $cost < [lindex $best 0])} {
+                        set best [list $cost $x $y $orient]
+                    }
                 }
             }
             if {$best eq ""} {
