@@ -453,8 +453,9 @@ ratio limit behind a memory input. Both levels therefore place
 global routing (``flow/diodes.tcl``):
 
 - every input pin of a memory, and at the top every input pin of a slice,
-  has a diode of its net in one of the two rows nearest the pin, within
-  20 um of it;
+  has a diode of its net within 20 um of the pin, in one of the two rows
+  nearest it, or in one of the next four rows where those two have no
+  free place (the slice's pins stand 0.96 um apart);
 - in the slice, every gate behind an input pin of the slice has a diode of
   its net beside it (at its side, at most a site off, or over or under it,
   at most a row off), since the top's wires join that net no lower than the
@@ -466,10 +467,12 @@ Nets driven by a tie cell are left out, since the tie cell's diffusion
 joins them at Metal1. Each diode is placed where it displaces the fewest
 cells, and the pair is locked while the legalizer makes room; the global
 route stage places them again after its repair, and the ECO and patch
-stages after their own legalization. The slice of run ``slice-diodes-1``
+stages after their own legalization. The slice of run ``slice-diodes-2``
 has 449 such targets, each with its diode beside it in the final
 database: 241 gates behind its input pins and 208 memory inputs (the
-memories' other 1,024 inputs are on tie cells' nets).
+memories' other 1,024 inputs are on tie cells' nets). The top of run
+``top-diodes-1`` has 1,508 at global route: 1,236 input pins of slices
+and memories and 272 gates that slice outputs drive.
 
 The routed design is extracted once with the kit's OpenRCX rules. The slow
 corner is timed with 1.12 times the extracted capacitance and the fast

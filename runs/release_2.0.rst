@@ -716,3 +716,42 @@ against the hold cell's gate: the mechanism of release 1.0's marker
 ``make handoff`` wrote the hand-off views of both levels with their
 manifest (27 files) into ``build/handoff``, and ``make slice-cover``
 reads at most 1.05% of a slice layer (Metal5) under the top's wiring.
+
+Diodes at the hardened blocks' inputs
+-------------------------------------
+
+The stricter antenna probe on the ninth build's GDS read two gates in
+``u_slice0`` over a ratio of 280 (above), and no memory input had a
+diode, while a memory's own wire takes up to 41% of the limit. The
+sign-off command's antenna check passes, since OpenROAD's abstract of a
+hardened block and the memories' LEFs carry no antenna area of the gates
+inside them.
+
+Both levels now put ``sg13g2_antennanp`` diodes at their hardened blocks'
+inputs before global routing, and again after each legalization that
+follows (``flow/diodes.tcl``; *Huia-BSA floorplan, clocking and power*,
+section *Routing layers*): beside every input pin of a memory, and at the top of
+a slice, that is not on a tie cell's net, beside every gate behind a
+slice input pin, and at the top beside every gate that a slice output
+drives.
+
+Slice. The first rebuild (``slice-diodes-1``) placed all 449 targets and
+its probe (``slice-diodes-probe-1``) read no marker at a memory input or
+at a gate behind a slice input. At the top, the same rule left 50 of
+1,508 targets without a diode, since the slice's pins stand 0.96 um apart
+and the two rows nearest a pin filled up (``top-diodes-probe-1``); a pin's
+diode may now also take the next four rows within 20 um, which changed
+the slice's placement of its diodes, so the slice was built again from
+global route (``slice-diodes-2``). All 449 targets keep their diode in
+every stage, the final included. The stricter probe on its GDS
+(``slice-diodes-probe-2``) reads 20 markers at two places, both on
+internal nets with no diode, where a long Metal3 wire alone reaches the
+limit: ``u_bank1.u_memory_b.write_data[18]_reg/D`` on ``bank1_result[42]``
+(cumulative 200.2) and ``fanout8099/A`` on ``net8110`` (200.4). None is
+over 220 and none is at a block input. Its sign-off run with ``--record``
+(``slice-signoff-2.0-6``) gave **SIGNOFF PASS**: setup +0.094 ns, hold
++0.029 ns, 31.26 mW; its 16 figures replace the eighth build's slice
+figures in ``runs/signoff.csv``. Excerpts:
+``excerpts/release_2.0/slice_diodes/``; layout picture
+``bsa_slice_diodes.png`` (written by ``flow/image.py`` from
+``slice-diodes-2``'s final DEF).

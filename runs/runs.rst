@@ -1040,3 +1040,83 @@ the stage that measures them has run.
      - --
      - --
      - Release 2.0
+   * - slice-diodes-1
+     - bsa_slice
+     - make bsa_slice-views from an empty build folder with flow/diodes.tcl of 893f21b (8 threads): a diode beside each of 449 targets (241 gates behind the slice's input pins, 208 memory inputs not on tie nets) in the final database; route 0 violations; ECO from setup -0.793 ns on global routes, 5 electrical misses, no antenna net; patch round 1 buffered one driver and sized up five, round 2 found none; flow's final setup +0.296 ns, hold +0.077 ns (slow), +0.024 ns (fast). Superseded by slice-diodes-2
+     - +0.296
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - slice-diodes-probe-1
+     - bsa_slice
+     - make antenna-probe ANTENNA_GDS=build/bsa_slice/final.gds ANTENNA_TOP=bsa_slice NOTES_THREADS=2 on slice-diodes-1's GDS (4 min): 10 markers at one place, two gate pins at 565.58, 503.3 to 505.7 um on an internal net without a diode (Metal3 190.4), worst cumulative 201.8, none over 220, none at a memory input or at a gate behind a slice input
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - slice-signoff-2.0-5
+     - bsa_slice
+     - signoff run on slice-diodes-1 (-j 3, 18.5 min): SIGNOFF FAIL, 29 passed, failed only record (setup_slack_ns 0.296 against the recorded 0.110, window 0.147); 31.26 mW. Superseded
+     - +0.296
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - top-diodes-probe-1
+     - bsa_top
+     - probe: place_block_diodes of flow/diodes.tcl replayed on the top's tree-stage database (on slice-diodes-1's views): with a block pin's diode only in its two nearest rows, 50 of 1,508 targets were left without a diode (slice pins stand 0.96 um apart); with the next four rows within 20 um allowed where those are full (150d557), all 1,508 placed in three rounds
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - slice-diodes-2
+     - bsa_slice
+     - make bsa_top-final bsa_top-views at 150d557 (8 threads), which rebuilt the slice from global route: block diodes 404, 42 and 4 placed in three rounds, all 449 kept in the fourth and after the stage's repair; route 0 violations (1,378 s); ECO (1,842 s) with three antenna rounds (28, 3, 1 diodes), all 449 block diodes kept; patch round 1 sized up or buffered 6 drivers and put one diode beside fanout7777/A (15 nets), round 2 sized one driver (2 nets), round 3 found none; flow's final setup +0.094 ns, hold +0.118 ns (slow), +0.039 ns (fast); the flow's report lists two drivers at a fanout of 9 over 8 (fanout9157/X, whose net holds a diode of the router's antenna repair, and u_bank0.result[9]_reg/Q), which sign-off's electrical check passes
+     - +0.094
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - slice-diodes-probe-2
+     - bsa_slice
+     - make antenna-probe ANTENNA_GDS=build/bsa_slice/final.gds ANTENNA_TOP=bsa_slice NOTES_THREADS=2 on slice-diodes-2's GDS (4 min): 20 markers at two places, both internal nets without a diode: u_bank1.u_memory_b.write_data[18]_reg/D on bank1_result[42], 217 um from its driver (Metal3 197.9, cumulative 200.2), and fanout8099/A on net8110 (Metal3 198.8, cumulative 200.4); none over 220, none at a memory input or at a gate behind a slice input (runs/excerpts/release_2.0/slice_diodes/bsa_slice_antenna_probe.txt)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0
+   * - slice-signoff-2.0-6
+     - bsa_slice
+     - signoff run --record on slice-diodes-2 (-j 3, 20 min 40 s): SIGNOFF PASS, 29 checks, record not compared (16 figures written to runs/signoff.csv); setup +0.094 ns, hold +0.029 ns, 31.26 mW (runs/excerpts/release_2.0/slice_diodes/)
+     - +0.094
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 272,396
+     - Release 2.0
+   * - slice-signoff-2.0-7
+     - bsa_slice
+     - signoff run on slice-diodes-2 (-j 3, own --out, 18 min): SIGNOFF PASS, 30 checks, record 18 of 18 figures within their windows; static IR drop 0.11%, coverage 96.2% of lines and 95.6% of branches, mutants 26 of 30 and 15 of 20
+     - +0.094
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 272,396
+     - Release 2.0

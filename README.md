@@ -82,10 +82,15 @@ folder must stand beside the clone for the lock check. A fresh clone of
 
 ## Targets
 
-Release 2.0 so far: the slice of the eighth build (flow of `c340e33`,
-rebuilt from the committed flow in `slice-rebuild-2.0`) and the ninth
-build's top (`ninth-build-top-patch`: RTL of `54e7e33`, flow of
-`fd8de51`). The top's sign-off run (`top-record-2.0-3`) ran on the tree
+Release 2.0 so far: the slice with diodes at its hardened blocks'
+inputs (`slice-diodes-2`: RTL of `54e7e33`, flow of `150d557`), whose
+rows below are from its sign-off runs (`slice-signoff-2.0-6` with
+`--record`, `slice-signoff-2.0-7`) at `150d557`, and the ninth build's
+top (`ninth-build-top-patch`: RTL of `54e7e33`, flow of `fd8de51`),
+which was built on the eighth build's slice and has neither the slice's
+nor its own new diodes (section *Closed and open*). The top's rows and
+the figures of both levels' project checks are of the ninth build. The
+top's sign-off run (`top-record-2.0-3`) ran on the tree
 of `d81f28d` and the project's checks (`check-own-2.0-2`) on that of
 `38ab5a0`, which differs only in a sentence of *Huia-BSA interface*.
 Neither is a release run. The records are in `runs/release_2.0.rst`
@@ -96,24 +101,24 @@ figures of both levels stand in `runs/signoff.csv`.
 |---|---|---|---|
 | frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, `top-record-2.0-3` |
 | pulses lost in the workload | 0 | 0 | bench `workload`, `top-record-2.0-3` |
-| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-2.0-3` |
+| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-2.0-6` |
 | top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-record-2.0-3` |
 | utilization after global placement | 52% | slice 52.5%, top 52.8% | `make check-utilization`, `check-own-2.0-2` |
-| slice setup, hold (worst mode and corner) | 0 | +0.110 ns, +0.024 ns | `slice-signoff-2.0-3` |
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks, its record compared (not at release) | `slice-signoff-2.0-3`, `slice-signoff-2.0-4` |
+| slice setup, hold (worst mode and corner) | 0 | +0.094 ns, +0.029 ns | `slice-signoff-2.0-6`, `slice-signoff-2.0-7` |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks, its record compared (not at release) | `slice-signoff-2.0-6`, `slice-signoff-2.0-7` |
 | top setup, hold (worst mode and corner) | 0 | +0.139 ns (func slow), +0.037 ns (fast); flat +0.110 ns (func slow), +0.024 ns (func fast) | `top-record-2.0-3`; `make check-flat-timing`, `check-own-2.0-2` |
 | top sign-off | SIGNOFF PASS | PASS, 30 checks, a recording run (not at release) | `top-record-2.0-3` |
-| power at the workload | | slice 31.23 mW; top 156.37 mW with the slices | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| power at the workload | | slice 31.26 mW; top 156.37 mW with the eighth build's slices | `slice-signoff-2.0-6`, `top-record-2.0-3` |
 | core-clock insertion, flat | at most 5.1 ns | 3.890 ns slow, 1.683 ns fast | `make check-clock-report`, `check-own-2.0-2` |
 | core-clock skew, flat | at most 0.6 ns | **0.705 ns slow (miss)**, 0.331 ns fast | `make check-clock-report`, `check-own-2.0-2`; row `check-clock-report` of `signoff/pending` |
 | hold buffers | under 10% of cell area | slice 2.47%, top 0.74% (every cell inserted for hold, the patch stage's included) | `make check-hold-buffers`, `hold-check-2.0-1`, `hold-check-2.0-2`, `check-own-2.0-2` |
 | TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,286 flops on 12 chains; reset on the RTL and the final netlists) | `make check-own`, `check-own-2.0-2` |
 | slice budgets in the assembled design | pass | pass, least margin 0.048 ns | `make check-slice-budgets`, `check-own-2.0-2` |
 | spare cells within 150 um of every logic cell | pass | pass on every stage, worst 136.7 um at the top, 135.9 um in the slice | `make check-spares`, `check-own-2.0-2` |
-| static IR drop | 1.5% per level | slice 0.11%; top 0.30% | `slice-signoff-2.0-3`, `top-record-2.0-3` |
-| DRC, LVS, routing, antenna, electrical | clean | clean at both levels | `slice-signoff-2.0-3`, `top-record-2.0-3` |
-| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs; 98.8% of branches with the four runs on requests that meet) | `slice-signoff-2.0-3`, `top-record-2.0-3` |
-| mutants | 26 of 30, 14 of 20 | slice 26 of 30, 15 of 20; top 27 of 30, 16 of 20 by the design's own runs (17 of 20 with the four more) | `slice-signoff-2.0-3`, `top-record-2.0-3` |
+| static IR drop | 1.5% per level | slice 0.11%; top 0.30% | `slice-signoff-2.0-6`, `top-record-2.0-3` |
+| DRC, LVS, routing, antenna, electrical | clean | clean at both levels by the sign-off command (its antenna check does not see the gates inside hardened blocks: row `antenna-probe` of `signoff/pending`) | `slice-signoff-2.0-6`, `top-record-2.0-3` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs; 98.8% of branches with the four runs on requests that meet) | `slice-signoff-2.0-6`, `top-record-2.0-3` |
+| mutants | 26 of 30, 14 of 20 | slice 26 of 30, 15 of 20; top 27 of 30, 16 of 20 by the design's own runs (17 of 20 with the four more) | `slice-signoff-2.0-6`, `top-record-2.0-3` |
 
 Excerpts in `runs/excerpts/release_2.0/`: `ninth_build/` (the top's
 verdict by check, worst paths, clock arrivals and congestion from
@@ -176,7 +181,14 @@ by a new run of the top from synthesis (`ninth-build-top-patch`; no ECO
 script was written for it); the hold-cell check counting every cell
 inserted for hold, with a line for each stage and a bad input that only
 the new check fails (`ea31dbd`); SIGNOFF PASS with record at both levels
-(`slice-signoff-2.0-3`, `top-record-2.0-3`); every project check on the
+(the slice with diodes at its blocks' inputs in `slice-signoff-2.0-6`
+and `slice-signoff-2.0-7`, the ninth build's top in `top-record-2.0-3`);
+diodes beside every input of a hardened block that is not on a tie
+cell's net and beside every gate behind a slice input or driven by a
+slice output (`flow/diodes.tcl`, `893f21b`, `150d557`): in the slice all
+449 kept through its final stage, and the stricter antenna probe on its
+GDS reads no marker at a block input and none over 220 (worst 200.4 on
+an internal net, `slice-diodes-probe-2`); every project check on the
 ninth build but the flat clock skew and the read-back's `core_rst_n` row
 (`check-own-2.0-2`); the hand-off
 views of both levels (`make handoff`); the wait states of an access just
@@ -202,6 +214,12 @@ Open:
   session. The router's first two passes over the whole die take about
   10 minutes each at 12 threads however few nets an ECO or patch round
   changed.
+- the top with its diodes and on the new slice (`top-diodes-1`, from
+  the global route stage, where its 1,508 targets, 1,236 input pins of
+  slices and memories and 272 gates that slice outputs drive, all have a
+  diode beside them): its layout, its stricter antenna probe, its
+  sign-off run and the project's checks on it. Until then the top's
+  rows are the ninth build's, whose GDS has the antenna faults below.
 - in `signoff/pending`, each with its figure and cause, neither a check
   of the sign-off command nor a target of the requirements: the
   read-back of the top's hand-off Liberty on `core_rst_n` (-2.012 ns at
