@@ -755,3 +755,20 @@ figures in ``runs/signoff.csv``. Excerpts:
 ``excerpts/release_2.0/slice_diodes/``; layout picture
 ``bsa_slice_diodes.png`` (written by ``flow/image.py`` from
 ``slice-diodes-2``'s final DEF).
+
+Top. The top was built again on the views of ``slice-diodes-2``
+(``top-diodes-1``). Its global route stage put a diode beside all 1,508
+of its targets: 1,236 input pins of slices and memories and 272 gates
+that slice outputs drive. Its route stage reached no routing violation,
+then ran three antenna rounds (30 nets with 41 diodes, then one net
+twice), each with a detailed route of the whole top, and left one net
+in the flow's check (``net27053``). The stricter probe on a GDS streamed
+from the route stage's database (``top-diodes-route-probe-1``,
+``excerpts/release_2.0/top_diodes/bsa_top_route_antenna_probe.txt``)
+reads no marker at a slice or memory input or at a gate that a slice
+output drives. One place is over 220: the ``GATE`` pin of the drain
+sequencer's clock gate ``entry_block[30].u_entry_gate.u_cell_leaf3`` on
+``net27053`` (Metal4, 259.7), whose one diode from the antenna rounds
+stands elsewhere on the net; the ECO stage routes that net again. The
+top's ECO, patch and final stages, its GDS, its probe and its sign-off
+have not run to the end yet.

@@ -1120,3 +1120,23 @@ the stage that measures them has run.
      - 0
      - 272,396
      - Release 2.0
+   * - top-diodes-1
+     - bsa_top
+     - make bsa_top-final bsa_top-views at 150d557 on slice-diodes-2's views (12 threads; floorplan to global route in one session, route and ECO again from the route stage in the next): global route with block diodes 1,506, 22 and 0 placed in three rounds (all 1,508 targets kept: 1,236 input pins of slices and memories, 272 gates that slice outputs drive), 44 and 3 placed again after its repair, no overflow, setup -0.228 ns, hold +0.053 ns; route stage 10,411 s: detailed route 0 violations, then three antenna rounds (30 nets, 41 diodes; 1 net, 1 diode; 1 net, 1 diode), each with a detailed route of the whole top (about 33 to 41 minutes), and one net left in the flow's check (net27053, _18488_/A); ECO from setup -0.816 ns, hold +0.007 ns, 38 electrical misses, block diodes 34 and 4 placed again after its legalization, all 1,508 kept; the session ended in the ECO stage's routing
+     - -0.816
+     - --
+     - +0.007
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - top-diodes-route-probe-1
+     - bsa_top
+     - probe: make antenna-probe (3 threads, 18 min) on a GDS streamed by flow/stream.py from top-diodes-1's route-stage database, before its ECO: 36 markers; none at a slice input, a memory input or a gate that a slice output drives; inside the slice the two places of slice-diodes-probe-2 (200.2, 200.4); at the top hold27358/A on the input port smp_data[37] (Metal4, 201.2) and, over 220, the GATE pin of the clock gate u_drain_sequencer.entry_block[30].u_entry_gate.u_cell_leaf3 on net27053 (Metal4 256.9, cumulative 259.7), the net that the route stage's antenna rounds left, whose one diode stands elsewhere on it (runs/excerpts/release_2.0/top_diodes/bsa_top_route_antenna_probe.txt)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0

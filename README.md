@@ -214,12 +214,17 @@ Open:
   session. The router's first two passes over the whole die take about
   10 minutes each at 12 threads however few nets an ECO or patch round
   changed.
-- the top with its diodes and on the new slice (`top-diodes-1`, from
-  the global route stage, where its 1,508 targets, 1,236 input pins of
-  slices and memories and 272 gates that slice outputs drive, all have a
-  diode beside them): its layout, its stricter antenna probe, its
-  sign-off run and the project's checks on it. Until then the top's
-  rows are the ninth build's, whose GDS has the antenna faults below.
+- the top with its diodes and on the new slice (`top-diodes-1`): its
+  global route stage put a diode beside all 1,508 targets (1,236 input
+  pins of slices and memories, 272 gates that slice outputs drive), and
+  its route stage reached no routing violation with one net left in the
+  flow's antenna check. A probe on its route stage's GDS
+  (`top-diodes-route-probe-1`) reads no marker at a block input or at a
+  gate that a slice output drives, and one place over 220, a clock
+  gate's `GATE` pin on that net (259.7). Its ECO, patch and final
+  stages, GDS, stricter antenna probe, sign-off run and the project's
+  checks on it have not run to the end. Until then the top's rows are
+  the ninth build's, whose GDS has the antenna faults below.
 - in `signoff/pending`, each with its figure and cause, neither a check
   of the sign-off command nor a target of the requirements: the
   read-back of the top's hand-off Liberty on `core_rst_n` (-2.012 ns at
