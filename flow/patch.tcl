@@ -296,8 +296,8 @@ if {$phase eq "find"} {
     dict for {register miss} $far {
         lassign $miss gate string distance slack
         set clock [find_pin $register/CLK]
-        set out [find_timing_paths -path_delay max -corner slow -from $clock]
-        set room [expr {[llength $out] ? [sta::time_sta_ui [[lindex $out 0] slack]] : 1e30}]
+        set paths [find_timing_paths -path_delay max -corner slow -from $clock]
+        set room [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 1e30}]
         puts $report [format "far register %s: %.0f um from %s behind %d buffers, setup %.3f ns, %.3f ns from its output%s" \
             $register $distance $gate [llength $string] $slack $room [expr {$room > 1.0 ? ", placed beside it" : ", left"}]]
         if {$room > 1.0} {

@@ -769,6 +769,10 @@ reads no marker at a slice or memory input or at a gate that a slice
 output drives. One place is over 220: the ``GATE`` pin of the drain
 sequencer's clock gate ``entry_block[30].u_entry_gate.u_cell_leaf3`` on
 ``net27053`` (Metal4, 259.7), whose one diode from the antenna rounds
-stands elsewhere on the net; the ECO stage routes that net again. The
-top's ECO, patch and final stages, its GDS, its probe and its sign-off
-have not run to the end yet.
+stands elsewhere on the net. The ECO stage routed 1,727 nets again to no
+violation and, after two antenna rounds (22 nets with 40 diodes, then 2
+with 5), left no net in the flow's antenna check. The patch stage's
+first round stopped with an error: its search of far registers had
+overwritten the variable that names the build folder. With that fixed,
+the top's patch and final stages, its GDS, its probe and its sign-off
+have not run yet.

@@ -1122,7 +1122,7 @@ the stage that measures them has run.
      - Release 2.0
    * - top-diodes-1
      - bsa_top
-     - make bsa_top-final bsa_top-views at 150d557 on slice-diodes-2's views (12 threads; floorplan to global route in one session, route and ECO again from the route stage in the next): global route with block diodes 1,506, 22 and 0 placed in three rounds (all 1,508 targets kept: 1,236 input pins of slices and memories, 272 gates that slice outputs drive), 44 and 3 placed again after its repair, no overflow, setup -0.228 ns, hold +0.053 ns; route stage 10,411 s: detailed route 0 violations, then three antenna rounds (30 nets, 41 diodes; 1 net, 1 diode; 1 net, 1 diode), each with a detailed route of the whole top (about 33 to 41 minutes), and one net left in the flow's check (net27053, _18488_/A); ECO from setup -0.816 ns, hold +0.007 ns, 38 electrical misses, block diodes 34 and 4 placed again after its legalization, all 1,508 kept; the session ended in the ECO stage's routing
+     - make bsa_top-final bsa_top-views at 150d557 on slice-diodes-2's views (12 threads; floorplan to global route in one session, route and ECO again from the route stage in the next): global route with block diodes 1,506, 22 and 0 placed in three rounds (all 1,508 targets kept: 1,236 input pins of slices and memories, 272 gates that slice outputs drive), 44 and 3 placed again after its repair, no overflow, setup -0.228 ns, hold +0.053 ns; route stage 10,411 s: detailed route 0 violations, then three antenna rounds (30 nets, 41 diodes; 1 net, 1 diode; 1 net, 1 diode), each with a detailed route of the whole top (about 33 to 41 minutes), and one net left in the flow's check (net27053, _18488_/A); ECO from setup -0.816 ns, hold +0.007 ns, 38 electrical misses, block diodes 34 and 4 placed again after its legalization, all 1,508 kept; ECO stage 8,107 s: 1,727 nets routed again to 0 violations, two antenna rounds (22 nets, 40 diodes; 2 nets, 5 diodes), each with a detailed route of the whole top (about 40 minutes), then no antenna net in the flow's check; the patch stage's first find phase stopped with an error where its far-register search had overwritten the build folder's variable (fixed in the next commit); patch, final, GDS and views not run
      - -0.816
      - --
      - +0.007

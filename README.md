@@ -221,9 +221,10 @@ Open:
   flow's antenna check. A probe on its route stage's GDS
   (`top-diodes-route-probe-1`) reads no marker at a block input or at a
   gate that a slice output drives, and one place over 220, a clock
-  gate's `GATE` pin on that net (259.7). Its ECO, patch and final
-  stages, GDS, stricter antenna probe, sign-off run and the project's
-  checks on it have not run to the end. Until then the top's rows are
+  gate's `GATE` pin on that net (259.7). Its ECO stage then left no net
+  in the flow's antenna check. Its patch and final stages, GDS, stricter
+  antenna probe, sign-off run and the project's checks on it have not
+  run. Until then the top's rows are
   the ninth build's, whose GDS has the antenna faults below.
 - in `signoff/pending`, each with its figure and cause, neither a check
   of the sign-off command nor a target of the requirements: the
