@@ -504,12 +504,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-# only the changed cells may move in legalisation; fill goes first and
-# comes back once routing is done
+# only the changed cells may move in legalisation, and the standard cells
+# within 10 um of a far register's new place, since the logic where its
+# gate stands can leave no free site for a register within reach (on the
+# ninth build's top, hdr_word1[16]_reg beside _17828_); fill goes first
+# and comes back once routing is done
 remove_fillers
+set movable $changed
+set reach [ord::microns_to_dbu 10.0]
+foreach register $far_registers {
+    lassign [$register getLocation] far_x far_y
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {abs($x - $far_x) <= $reach && abs($y - $far_y) <= $reach
+            && [[$inst getMaster] getType] eq "CORE"} {
+            lappend movable $inst
+        }
+    }
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

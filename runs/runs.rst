@@ -1140,3 +1140,23 @@ the stage that measures them has run.
      - --
      - --
      - Release 2.0
+   * - top-diodes-1-patch
+     - bsa_top
+     - make bsa_top-final bsa_top-views again from top-diodes-1's ECO database: the patch stage's first round stopped in legalization (DPL-0036 on hdr_word1[16]_reg, one of two far registers placed at their gates with every other cell locked); fix: the standard cells within 10 um of a far register may move too; then round 1 (2,562 s) moved the two far registers, sized 13 drivers, routed 117 nets again to 0 violations; round 2 found nothing; final: all 1,508 block targets with a diode beside them; flow's final report with the test ports free slow setup -0.330 ns only on scan_en to drain-sequencer clock gates' SCE pins (a path no mode has), hold +0.143 ns (slow), +0.052 ns (fast), fanout misses up to 13 over 8 listed; GDS and views written; not signed off
+     - -0.330
+     - -4.804
+     - +0.052
+     - 0
+     - 0
+     - --
+     - Release 2.0
+   * - top-diodes-probe-1
+     - bsa_top
+     - make antenna-probe NOTES_THREADS=12 on top-diodes-1-patch's final GDS (18.6 min): 36 markers, none over 220; inside the slice the two places of slice-diodes-probe-2 (200.4); at the top worst 201.2 at 1316.78, 1643.29 um, the place of the hold cell on input port smp_data[37] in the route-stage probe (runs/excerpts/release_2.0/top_diodes/)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0

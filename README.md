@@ -222,9 +222,10 @@ Open:
   (`top-diodes-route-probe-1`) reads no marker at a block input or at a
   gate that a slice output drives, and one place over 220, a clock
   gate's `GATE` pin on that net (259.7). Its ECO stage then left no net
-  in the flow's antenna check. Its patch and final stages, GDS, stricter
-  antenna probe, sign-off run and the project's checks on it have not
-  run. Until then the top's rows are
+  in the flow's antenna check. Its final layout (`top-diodes-1-patch`)
+  keeps all 1,508 diodes, and the stricter probe on its GDS
+  (`top-diodes-probe-1`) reads 36 markers, worst 201.2, none over 220.
+  Its sign-off run and the project's checks on it have not run. Until then the top's rows are
   the ninth build's, whose GDS has the antenna faults below.
 - in `signoff/pending`, each with its figure and cause, neither a check
   of the sign-off command nor a target of the requirements: the
