@@ -467,12 +467,13 @@ Nets driven by a tie cell are left out, since the tie cell's diffusion
 joins them at Metal1. Each diode is placed where it displaces the fewest
 cells, and the pair is locked while the legalizer makes room; the global
 route stage places them again after its repair, and the ECO and patch
-stages after their own legalization. The slice of run ``slice-diodes-2``
+stages after their own legalization. The slice of run ``slice-diodes-3``
 has 449 such targets, each with its diode beside it in the final
 database: 241 gates behind its input pins and 208 memory inputs (the
 memories' other 1,024 inputs are on tie cells' nets). The top of run
-``top-diodes-1`` has 1,508 at global route: 1,236 input pins of slices
-and memories and 272 gates that slice outputs drive.
+``top-diodes-2`` has 1,508, each with its diode beside it from global
+route through the route stage: 1,236 input pins of slices and memories
+and 272 gates that slice outputs drive.
 
 The routed design is extracted once with the kit's OpenRCX rules. The slow
 corner is timed with 1.12 times the extracted capacitance and the fast

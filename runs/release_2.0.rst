@@ -739,7 +739,7 @@ Slice. The first rebuild (``slice-diodes-1``) placed all 449 targets and
 its probe (``slice-diodes-probe-1``) read no marker at a memory input or
 at a gate behind a slice input. At the top, the same rule left 50 of
 1,508 targets without a diode, since the slice's pins stand 0.96 um apart
-and the two rows nearest a pin filled up (``top-diodes-probe-1``); a pin's
+and the two rows nearest a pin filled up (``top-diodes-replay-1``); a pin's
 diode may now also take the next four rows within 20 um, which changed
 the slice's placement of its diodes, so the slice was built again from
 global route (``slice-diodes-2``). All 449 targets keep their diode in
@@ -752,9 +752,7 @@ over 220 and none is at a block input. Its sign-off run with ``--record``
 (``slice-signoff-2.0-6``) gave **SIGNOFF PASS**: setup +0.094 ns, hold
 +0.029 ns, 31.26 mW; its 16 figures replace the eighth build's slice
 figures in ``runs/signoff.csv``. Excerpts:
-``excerpts/release_2.0/slice_diodes/``; layout picture
-``bsa_slice_diodes.png`` (written by ``flow/image.py`` from
-``slice-diodes-2``'s final DEF).
+``excerpts/release_2.0/slice_diodes/``.
 
 Top. The top was built again on the views of ``slice-diodes-2``
 (``top-diodes-1``). Its global route stage put a diode beside all 1,508
@@ -772,7 +770,62 @@ sequencer's clock gate ``entry_block[30].u_entry_gate.u_cell_leaf3`` on
 stands elsewhere on the net. The ECO stage routed 1,727 nets again to no
 violation and, after two antenna rounds (22 nets with 40 diodes, then 2
 with 5), left no net in the flow's antenna check. The patch stage's
-first round stopped with an error: its search of far registers had
-overwritten the variable that names the build folder. With that fixed,
-the top's patch and final stages, its GDS, its probe and its sign-off
-have not run yet.
+first round stopped twice: first where its search of far registers had
+overwritten the variable that names the build folder (``c9a0554``), then
+in legalization (DPL-0036), where the two far registers it had moved
+beside their gates found no free site with every other cell locked; the
+standard cells within 10 um of a far register now move too
+(``b0691cc``). Its first round then sized 13 drivers and moved the two
+registers (117 nets routed again to no violation), and its second found
+nothing (``top-diodes-1-patch``). The final database keeps all 1,508
+diodes. The flow's final report, with the test ports free, reads a slow
+setup of -0.330 ns only from ``scan_en`` to the ``SCE`` pins of the drain
+sequencer's clock gates, a path that no mode has, and hold +0.143 ns
+(slow) and +0.052 ns (fast). The stricter probe on its GDS
+(``top-diodes-probe-1``,
+``excerpts/release_2.0/top_diodes/bsa_top_final_antenna_probe.txt``)
+reads 36 markers, worst 201.2 at the hold cell on the input port
+``smp_data[37]``, and none over 220. The build folder of that run was
+lost with its machine before a sign-off run or the project's checks had
+read it.
+
+Rebuild from an empty build folder. The build folder holding
+``top-diodes-1-patch`` was gone on the next machine, so both levels were
+built again from synthesis with ``make -j2 bsa_top-final bsa_top-views``
+at ``b0691cc``. At the same flow and thread counts the slice did not
+repeat ``slice-diodes-2``: its global route's diode rounds placed 407,
+41 and 2 diodes against 404, 42 and 4, and the layout differs from there
+on (``slice-diodes-3``; the cause was not looked into, and
+``slice-diodes-2``'s earlier stages came from an earlier session). All
+449 targets keep their diode through the final stage. The flow's final
+report reads setup +0.113 ns and hold +0.081 ns (slow), +0.022 ns
+(fast). The stricter probe on its GDS (``slice-diodes-probe-3``) reads
+10 markers at one place, ``u_bank1.u_memory_b.write_data[18]_reg/D`` on
+the internal net ``bank1_result[42]`` (cumulative 200.3), a place that
+``slice-diodes-probe-2`` also named; none is over 220 and none is at a
+block input. The sign-off command gave **SIGNOFF PASS** with
+``--record`` (``slice-signoff-2.0-8``: setup +0.113 ns, hold +0.022 ns,
+31.25 mW; its 16 figures replace ``slice-signoff-2.0-6``'s in
+``runs/signoff.csv``) and again with the record compared
+(``slice-signoff-2.0-9``, 30 checks). Excerpts:
+``excerpts/release_2.0/slice_diodes_3/``; layout picture
+``bsa_slice_diodes.png`` (written by ``flow/image.py`` from
+``slice-diodes-3``'s final DEF).
+
+The top was built again on ``slice-diodes-3``'s views
+(``top-diodes-2``). Its global route stage put a diode beside all 1,508
+targets, met setup after its repair with hold +0.051 ns, and had no
+overflow. Its route stage (12,948 s) reached no routing violation and,
+after three antenna rounds (69 nets with 110 diodes, then 8 with 12,
+then one), left no net in the flow's antenna check. The stricter probe on
+a GDS streamed from that database (``top-diodes-route-probe-2``,
+``excerpts/release_2.0/top_diodes_2/bsa_top_route_antenna_probe.txt``)
+reads 26 markers at three places, none over 220 and none at a slice or
+memory input or at a gate that a slice output drives: the slice's own
+place above (200.3) and two gate pins among the drain sequencer's entry
+registers and clock gates, whose nets have no diode (201.2 and 200.2).
+The ECO stage started from setup -1.298 ns, hold -0.028 ns and 51
+electrical misses, with 2,570 nets to route again; it had not ended when
+this record was written. The top's patch and final stages, its GDS, the
+probe of that GDS, its sign-off runs and the project's checks on it have
+not run. The top with diodes is therefore not signed off.

@@ -2,19 +2,19 @@ name,figure,value
 bsa_slice,bench_cycles,12061
 bsa_slice,bench_dropped_pulses,0
 bsa_slice,bench_frame_cycles,256
-bsa_slice,cell_area_um2,272396
+bsa_slice,cell_area_um2,272209
 bsa_slice,core_area_um2,817541
 bsa_slice,die_area_um2,833381
-bsa_slice,excepted_endpoints,4886
+bsa_slice,excepted_endpoints,4888
 bsa_slice,exceptions,8
-bsa_slice,hold_slack_ns,0.02896
+bsa_slice,hold_slack_ns,0.021839
 bsa_slice,max_delays_ns,7.353
 bsa_slice,period_ns,7.353
-bsa_slice,power_mw,31.2568
-bsa_slice,setup_slack_ns,0.094272
+bsa_slice,power_mw,31.2467
+bsa_slice,setup_slack_ns,0.113287
 bsa_slice,synth_cells,10303
-bsa_slice,timed_endpoints,15029
-bsa_slice,wire_length_um,909562
+bsa_slice,timed_endpoints,15030
+bsa_slice,wire_length_um,908672
 bsa_top,bench_cycles,12061
 bsa_top,bench_dropped_pulses,0
 bsa_top,bench_frame_cycles,256

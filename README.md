@@ -38,12 +38,14 @@ mask pins have no reset, so a core reset that meets a definition write
 can only drop the memories' enables (*Huia-BSA specification*, section
 *Memories*; *Design review*, entry C3).
 
-Release 2.0 is not signed off yet. Both levels on the current RTL have
-**SIGNOFF PASS** from the sign-off command with their recording runs,
-not yet at release. Of the project's checks, the top's flat clock skew
-at the slow corner misses its limit (0.705 ns against 0.6 ns), and the
-hand-off read-back keeps its known miss on `core_rst_n`; the release run
-is open (sections *Targets* and *Closed and open*).
+Release 2.0 is not signed off yet. The slice with diodes at its
+hardened blocks' inputs has **SIGNOFF PASS** from the sign-off command,
+not at release. **The top with diodes is not signed off.** The last
+signed-off top is the ninth build's (`ninth-build-top-patch`: RTL of
+`54e7e33`, flow of `fd8de51`, on the eighth build's slice), and its GDS
+holds antenna faults at the inputs of its slices: the stricter antenna
+probe reads up to 283.3 there, where at most 220 may stand. The release
+run is open (sections *Targets* and *Closed and open*).
 
 ## Release 1.1
 
@@ -82,49 +84,51 @@ folder must stand beside the clone for the lock check. A fresh clone of
 
 ## Targets
 
-Release 2.0 so far: the slice with diodes at its hardened blocks'
-inputs (`slice-diodes-2`: RTL of `54e7e33`, flow of `150d557`), whose
-rows below are from its sign-off runs (`slice-signoff-2.0-6` with
-`--record`, `slice-signoff-2.0-7`) at `150d557`, and the ninth build's
-top (`ninth-build-top-patch`: RTL of `54e7e33`, flow of `fd8de51`),
-which was built on the eighth build's slice and has neither the slice's
-nor its own new diodes (section *Closed and open*). The top's rows and
-the figures of both levels' project checks are of the ninth build. The
-top's sign-off run (`top-record-2.0-3`) ran on the tree
-of `d81f28d` and the project's checks (`check-own-2.0-2`) on that of
-`38ab5a0`, which differs only in a sentence of *Huia-BSA interface*.
-Neither is a release run. The records are in `runs/release_2.0.rst`
-(sections *Ninth build's top* and *Ninth build's sign-off*); the sign-off
+Release 2.0 so far. The slice's rows are of the slice with diodes at
+its hardened blocks' inputs (`slice-diodes-3`: RTL of `54e7e33`, flow of
+`b0691cc`) and its sign-off runs (`slice-signoff-2.0-8` with `--record`,
+`slice-signoff-2.0-9`) on the tree of `b0691cc`. The top's rows, and the
+figures of the project's checks at both levels, are of the ninth build's
+top (`ninth-build-top-patch`: RTL of `54e7e33`, flow of `fd8de51`), the
+last top with a sign-off run, built on the eighth build's slice. It has
+neither the slice's diodes nor its own, and its GDS holds the antenna
+faults (section *Closed and open*). Its sign-off run (`top-record-2.0-3`)
+ran on the tree of `d81f28d` and the project's checks (`check-own-2.0-2`)
+on that of `38ab5a0`, which differs only in a sentence of *Huia-BSA
+interface*. None of these is a release run. The records are in
+`runs/release_2.0.rst` (sections *Ninth build's top*, *Ninth build's
+sign-off* and *Diodes at the hardened blocks' inputs*); the sign-off
 figures of both levels stand in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | frame spacing of the workload | at most 256 cycles | 256 | bench `workload`, `top-record-2.0-3` |
 | pulses lost in the workload | 0 | 0 | bench `workload`, `top-record-2.0-3` |
-| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-2.0-6` |
+| slice die area | at most 834,000 um2 | 833,381 um2 | `slice-signoff-2.0-8` |
 | top die area | at most 4,605,000 um2 | 4,594,328 um2 | `top-record-2.0-3` |
 | utilization after global placement | 52% | slice 52.5%, top 52.8% | `make check-utilization`, `check-own-2.0-2` |
-| slice setup, hold (worst mode and corner) | 0 | +0.094 ns, +0.029 ns | `slice-signoff-2.0-6`, `slice-signoff-2.0-7` |
-| slice sign-off | SIGNOFF PASS | PASS, 30 checks, its record compared (not at release) | `slice-signoff-2.0-6`, `slice-signoff-2.0-7` |
+| slice setup, hold (worst mode and corner) | 0 | +0.113 ns, +0.022 ns | `slice-signoff-2.0-8`, `slice-signoff-2.0-9` |
+| slice sign-off | SIGNOFF PASS | PASS, 30 checks, its record compared (not at release) | `slice-signoff-2.0-8`, `slice-signoff-2.0-9` |
 | top setup, hold (worst mode and corner) | 0 | +0.139 ns (func slow), +0.037 ns (fast); flat +0.110 ns (func slow), +0.024 ns (func fast) | `top-record-2.0-3`; `make check-flat-timing`, `check-own-2.0-2` |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, a recording run (not at release) | `top-record-2.0-3` |
-| power at the workload | | slice 31.26 mW; top 156.37 mW with the eighth build's slices | `slice-signoff-2.0-6`, `top-record-2.0-3` |
+| top sign-off | SIGNOFF PASS | ninth build: PASS, 30 checks, a recording run (not at release); the top with diodes: not run | `top-record-2.0-3` |
+| power at the workload | | slice 31.25 mW; top 156.37 mW with the eighth build's slices | `slice-signoff-2.0-8`, `top-record-2.0-3` |
 | core-clock insertion, flat | at most 5.1 ns | 3.890 ns slow, 1.683 ns fast | `make check-clock-report`, `check-own-2.0-2` |
 | core-clock skew, flat | at most 0.6 ns | **0.705 ns slow (miss)**, 0.331 ns fast | `make check-clock-report`, `check-own-2.0-2`; row `check-clock-report` of `signoff/pending` |
 | hold buffers | under 10% of cell area | slice 2.47%, top 0.74% (every cell inserted for hold, the patch stage's included) | `make check-hold-buffers`, `hold-check-2.0-1`, `hold-check-2.0-2`, `check-own-2.0-2` |
 | TopMetal2 spacing, scan shift, four-state reset | pass | pass (17,286 flops on 12 chains; reset on the RTL and the final netlists) | `make check-own`, `check-own-2.0-2` |
 | slice budgets in the assembled design | pass | pass, least margin 0.048 ns | `make check-slice-budgets`, `check-own-2.0-2` |
 | spare cells within 150 um of every logic cell | pass | pass on every stage, worst 136.7 um at the top, 135.9 um in the slice | `make check-spares`, `check-own-2.0-2` |
-| static IR drop | 1.5% per level | slice 0.11%; top 0.30% | `slice-signoff-2.0-6`, `top-record-2.0-3` |
-| DRC, LVS, routing, antenna, electrical | clean | clean at both levels by the sign-off command (its antenna check does not see the gates inside hardened blocks: row `antenna-probe` of `signoff/pending`) | `slice-signoff-2.0-6`, `top-record-2.0-3` |
-| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs; 98.8% of branches with the four runs on requests that meet) | `slice-signoff-2.0-6`, `top-record-2.0-3` |
-| mutants | 26 of 30, 14 of 20 | slice 26 of 30, 15 of 20; top 27 of 30, 16 of 20 by the design's own runs (17 of 20 with the four more) | `slice-signoff-2.0-6`, `top-record-2.0-3` |
+| static IR drop | 1.5% per level | slice 0.11%; top 0.30% | `slice-signoff-2.0-9`, `top-record-2.0-3` |
+| DRC, LVS, routing, antenna, electrical | clean | clean at both levels by the sign-off command; its antenna check does not see the gates inside hardened blocks, and the stricter probe reads worst 200.3 on the slice (`slice-diodes-probe-3`) and 283.3 on the ninth build's top (row `antenna-probe` of `signoff/pending`) | `slice-signoff-2.0-8`, `top-record-2.0-3` |
+| line and branch coverage | 90% | slice 96.2% / 95.6%; top 98.7% / 98.5% (the design's own twelve runs; 98.8% of branches with the four runs on requests that meet) | `slice-signoff-2.0-9`, `top-record-2.0-3` |
+| mutants | 26 of 30, 14 of 20 | slice 26 of 30, 15 of 20; top 27 of 30, 16 of 20 by the design's own runs (17 of 20 with the four more) | `slice-signoff-2.0-9`, `top-record-2.0-3` |
 
 Excerpts in `runs/excerpts/release_2.0/`: `ninth_build/` (the top's
 verdict by check, worst paths, clock arrivals and congestion from
 `top-record-2.0-3`), `bsa_top_ninth_checks.txt` (the project's checks),
 `bsa_top_ninth_antenna_probe.txt`, `hold_cells_check.txt`, and the
-slice's `bsa_slice_signoff.txt` and `bsa_slice_worst_paths.txt`.
+slice's in `slice_diodes_3/` (verdict by check, worst paths, clock
+arrivals, congestion and the antenna probe).
 
 Release 1.1, on the ECO layout (`def-state-3`, equal to `def-state-2`)
 with the slice of release 1.0, from the release run at `57758dc`. The
@@ -181,14 +185,14 @@ by a new run of the top from synthesis (`ninth-build-top-patch`; no ECO
 script was written for it); the hold-cell check counting every cell
 inserted for hold, with a line for each stage and a bad input that only
 the new check fails (`ea31dbd`); SIGNOFF PASS with record at both levels
-(the slice with diodes at its blocks' inputs in `slice-signoff-2.0-6`
-and `slice-signoff-2.0-7`, the ninth build's top in `top-record-2.0-3`);
+(the slice with diodes at its blocks' inputs in `slice-signoff-2.0-8`
+and `slice-signoff-2.0-9`, the ninth build's top in `top-record-2.0-3`);
 diodes beside every input of a hardened block that is not on a tie
 cell's net and beside every gate behind a slice input or driven by a
 slice output (`flow/diodes.tcl`, `893f21b`, `150d557`): in the slice all
 449 kept through its final stage, and the stricter antenna probe on its
-GDS reads no marker at a block input and none over 220 (worst 200.4 on
-an internal net, `slice-diodes-probe-2`); every project check on the
+GDS reads no marker at a block input and none over 220 (worst 200.3 on
+an internal net, `slice-diodes-probe-3`); every project check on the
 ninth build but the flat clock skew and the read-back's `core_rst_n` row
 (`check-own-2.0-2`); the hand-off
 views of both levels (`make handoff`); the wait states of an access just
@@ -206,27 +210,26 @@ Open:
   sign-off*). The tree was not built again for the change of the
   definition memories' inputs; balancing it is a rebuild of the top from
   its tree stage.
-- the release run. From a clean clone the top takes about 7 hours to its
-  final stage (detailed route 2 h and ECO 4 h on the ninth build, whose
-  ECO ran three rounds of antenna repair, each with a detailed route of
-  the whole top of 28 to 85 minutes) and its sign-off run 1 h 40 min
-  (`top-record-2.0-3`), so one `make signoff` does not fit an 8-hour
-  session. The router's first two passes over the whole die take about
+- the release run. From an empty build folder the slice takes about 30
+  minutes to its views and the top about 7 hours to its final stage (its
+  route stage 3.6 h in `top-diodes-2` and its ECO stage 2.3 h in
+  `top-diodes-1`, each with antenna rounds that route the whole top
+  again), and the top's sign-off run 1 h 40 min (`top-record-2.0-3`), so
+  one `make signoff` does not fit an 8-hour session. The router's first two passes over the whole die take about
   10 minutes each at 12 threads however few nets an ECO or patch round
   changed.
-- the top with its diodes and on the new slice (`top-diodes-1`): its
-  global route stage put a diode beside all 1,508 targets (1,236 input
-  pins of slices and memories, 272 gates that slice outputs drive), and
-  its route stage reached no routing violation with one net left in the
-  flow's antenna check. A probe on its route stage's GDS
-  (`top-diodes-route-probe-1`) reads no marker at a block input or at a
-  gate that a slice output drives, and one place over 220, a clock
-  gate's `GATE` pin on that net (259.7). Its ECO stage then left no net
-  in the flow's antenna check. Its final layout (`top-diodes-1-patch`)
-  keeps all 1,508 diodes, and the stricter probe on its GDS
-  (`top-diodes-probe-1`) reads 36 markers, worst 201.2, none over 220.
-  Its sign-off run and the project's checks on it have not run. Until then the top's rows are
-  the ninth build's, whose GDS has the antenna faults below.
+- the top with diodes: not signed off, and none of the project's checks
+  has run on it. Its layout on `slice-diodes-3` (`top-diodes-2`: RTL of `54e7e33`,
+  flow of `b0691cc`) has reached its route stage: a diode beside all 1,508
+  targets, no routing violation and no net in the flow's antenna check
+  (12,948 s). The stricter probe on that stage's GDS
+  (`top-diodes-route-probe-2`) reads worst 201.2, none over 220 and no
+  marker at a block input; its ECO, patch and final stages were still to
+  run at this commit, and its final GDS has no probe yet. An earlier
+  layout of it on `slice-diodes-2` (`top-diodes-1-patch`) reached its
+  final stage with a probe of worst 201.2 (`top-diodes-probe-1`), but its
+  build folder was lost before a sign-off run. Until it is signed off, the top's rows are
+  the ninth build's, whose GDS holds the antenna faults below.
 - in `signoff/pending`, each with its figure and cause, neither a check
   of the sign-off command nor a target of the requirements: the
   read-back of the top's hand-off Liberty on `core_rst_n` (-2.012 ns at
