@@ -824,8 +824,18 @@ reads 26 markers at three places, none over 220 and none at a slice or
 memory input or at a gate that a slice output drives: the slice's own
 place above (200.3) and two gate pins among the drain sequencer's entry
 registers and clock gates, whose nets have no diode (201.2 and 200.2).
-The ECO stage started from setup -1.298 ns, hold -0.028 ns and 51
-electrical misses, with 2,570 nets to route again; it had not ended when
-this record was written. The top's patch and final stages, its GDS, the
+A probe of the flat clock report on that stage (``top-diodes-clock-probe-1``,
+``excerpts/release_2.0/top_diodes_2/bsa_top_route_clock_probe.txt``),
+with the flow's route-stage parasitics in place of sign-off's, reads a
+core-clock skew of 1.109 ns at the slow corner against the ninth build's
+0.705 ns and the limit of 0.6 ns. The late sinks are the drain
+sequencer's gated entry registers and the match and first-vector
+registers of three leaf buffers behind one branch of the top's tree,
+whose stage takes 0.430 ns after a 0.334 pF net. This is a regression of
+the tree stage on the new placement, and the top is to be built again
+from its tree stage once the tree holds those branches. The ECO stage
+started from setup -1.298 ns, hold -0.028 ns and 51 electrical misses,
+with 2,570 nets to route again; it had not ended when this record was
+written. The top's patch and final stages, its GDS, the
 probe of that GDS, its sign-off runs and the project's checks on it have
 not run. The top with diodes is therefore not signed off.
