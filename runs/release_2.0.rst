@@ -828,12 +828,17 @@ A probe of the flat clock report on that stage (``top-diodes-clock-probe-1``,
 ``excerpts/release_2.0/top_diodes_2/bsa_top_route_clock_probe.txt``),
 with the flow's route-stage parasitics in place of sign-off's, reads a
 core-clock skew of 1.109 ns at the slow corner against the ninth build's
-0.705 ns and the limit of 0.6 ns. The late sinks are the drain
-sequencer's gated entry registers and the match and first-vector
-registers of three leaf buffers behind one branch of the top's tree,
-whose stage takes 0.430 ns after a 0.334 pF net. This is a regression of
-the tree stage on the new placement, and the top is to be built again
-from its tree stage once the tree holds those branches. The ECO stage
+0.705 ns and the limit of 0.6 ns. All 99 sinks that arrive
+over 4.0 ns (the drain sequencer's gated entry registers and the match
+and first-vector registers of three leaf buffers) hang below one net of
+the tree, ``clknet_5_4_0_clock_top_root_net``. Its driver and its two
+loads lie within 250 um of each other in the band, but its global-route
+guides, and so its wires, run east on Metal4 and Metal5 to x = 1915 um
+and back, which gives it 0.302 pF of wire and makes the stage behind it
+take 0.430 ns. The regression therefore comes from the global route of
+one clock net, not from the tree as built, and the top is to be built
+again from its global-route stage once that stage keeps clock nets from
+such detours. The ECO stage
 started from setup -1.298 ns, hold -0.028 ns and 51 electrical misses,
 with 2,570 nets to route again; it had not ended when this record was
 written. The top's patch and final stages, its GDS, the

@@ -228,11 +228,11 @@ Open:
   run at this commit, and its final GDS has no probe yet. A probe of the
   flat clock report on its route stage with the flow's parasitics
   (`top-diodes-clock-probe-1`) reads a slow-corner skew of 1.109 ns,
-  worse than the ninth build's 0.705 ns: the drain sequencer's gated
-  entry registers and the registers of three leaf buffers on one branch
-  arrive late. That is a regression of the tree stage, to be fixed there
-  before this layout can close the skew row; it means a rebuild of the
-  top from its tree stage. An earlier
+  worse than the ninth build's 0.705 ns. Every late sink hangs below one
+  tree net whose global route runs about 570 um east of its driver and
+  loads and back (0.302 pF of wire). That regression is to be fixed in the
+  global-route stage, with the top built again from there, before this
+  layout can close the skew row. An earlier
   layout of it on `slice-diodes-2` (`top-diodes-1-patch`) reached its
   final stage with a probe of worst 201.2 (`top-diodes-probe-1`), but its
   build folder was lost before a sign-off run. Until it is signed off, the top's rows are
