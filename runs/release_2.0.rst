@@ -838,7 +838,12 @@ and back, which gives it 0.302 pF of wire and makes the stage behind it
 take 0.430 ns. The regression therefore comes from the global route of
 one clock net, not from the tree as built, and the top is to be built
 again from its global-route stage once that stage keeps clock nets from
-such detours. The ECO stage
+such detours. A trial of that stage with the tree's upper nets kept to
+Metal5 to TopMetal1 (``grt-clock-layers-trial-1``) removed this detour
+and halved the spread of the top's register clocks at global route
+(0.252 ns against 0.511 ns), but brought the top's registers about
+0.15 ns ahead of the slices', whose pins the tree stage balances with a
+single clock wire resistance and capacitance; it is not in the flow. The ECO stage
 started from setup -1.298 ns, hold -0.028 ns and 51 electrical misses,
 with 2,570 nets to route again; it had not ended when this record was
 written. The top's patch and final stages, its GDS, the
