@@ -843,7 +843,11 @@ Metal5 to TopMetal1 (``grt-clock-layers-trial-1``) removed this detour
 and halved the spread of the top's register clocks at global route
 (0.252 ns against 0.511 ns), but brought the top's registers about
 0.15 ns ahead of the slices', whose pins the tree stage balances with a
-single clock wire resistance and capacitance; it is not in the flow. The ECO stage
+single clock wire resistance and capacitance. With the tree stage's clock
+wires estimated at Metal5 as well (``grt-clock-layers-trial-2``), the
+balance held at global route, but another upper net of the tree took the
+same detour from the same stretch of the channel, so the layers alone do
+not keep clock nets there. Neither trial is in the flow. The ECO stage
 started from setup -1.298 ns, hold -0.028 ns and 51 electrical misses,
 with 2,570 nets to route again; it had not ended when this record was
 written. The top's patch and final stages, its GDS, the
