@@ -847,7 +847,11 @@ single clock wire resistance and capacitance. With the tree stage's clock
 wires estimated at Metal5 as well (``grt-clock-layers-trial-2``), the
 balance held at global route, but another upper net of the tree took the
 same detour from the same stretch of the channel, so the layers alone do
-not keep clock nets there. Neither trial is in the flow. The ECO stage
+not keep clock nets there. Neither trial is in the flow. The probe
+scripts of these runs and the trials' flow changes are kept in
+``probes_2.0/``, outside the build and CI; the layout picture of the
+route stage is ``bsa_top_diodes_route.png`` (written by ``flow/image.py``
+from a DEF of ``top-diodes-2``'s route-stage database). The ECO stage
 started from setup -1.298 ns, hold -0.028 ns and 51 electrical misses,
 with 2,570 nets to route again; it had not ended when this record was
 written. The top's patch and final stages, its GDS, the

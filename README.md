@@ -222,7 +222,7 @@ Open:
   has run on it. Its layout on `slice-diodes-3` (`top-diodes-2`: RTL of `54e7e33`,
   flow of `b0691cc`) has reached its route stage: a diode beside all 1,508
   targets, no routing violation and no net in the flow's antenna check
-  (12,948 s). The stricter probe on that stage's GDS
+  (12,948 s; picture `runs/bsa_top_diodes_route.png`). The stricter probe on that stage's GDS
   (`top-diodes-route-probe-2`) reads worst 201.2, none over 220 and no
   marker at a block input; its ECO, patch and final stages were still to
   run at this commit, and its final GDS has no probe yet. A probe of the
